@@ -30,7 +30,7 @@ floorplan: synth
 place: floorplan
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' place
 
-.PHONY: cts route finish
+.PHONY: cts route finish views
 
 cts: place
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' cts
@@ -40,6 +40,24 @@ route: cts
 
 finish: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' finish
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the
+# constraints by mode. Each timing model is written in a session of its own: with both corners
+# loaded, the fast model would take the slow corner's clock-to-output delays.
+VIEWS = build/views
+
+views: finish
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=slow do-generate_abstract
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=fast do-generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mre.gds
+	cp $(RESULTS)/mre.lef $(VIEWS)/mre.lef
+	cp $(RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
+	cp $(RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
+	cp $(RESULTS)/6_final.v $(VIEWS)/mre.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mre.spef
+	cp constraints/*.sdc $(VIEWS)/
 
 check_floorplan:
 	MRE_DB=$(RESULTS)/3_place.odb MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
@@ -56,7 +74,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: test model-test cases early ci
 
 test:
-	signoff run signoff/mre.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
 model-test:
 	python3 model/test_model.py
@@ -76,3 +94,20 @@ include scripts/checks.mk
 
 .PHONY: checks
 checks: reset_x_sim scan_shift_sim vt_mix utilization
+
+# SIGN-OFF
+# The whole level from a clean checkout to GDS, then the signoff command and the own checks, the
+# scan, Vt and clock checks on the final database with its extracted parasitics. Every step runs,
+# and the target fails if any of them fails.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-run final-checks
+signoff: finish
+	$(MAKE) -k signoff-run final-checks
+
+signoff-run:
+	signoff run signoff/mre.toml -j $(SIGNOFF_JOBS) --out build/signoff/mre
+
+final-checks:
+	$(MAKE) -k reset_x_sim check_floorplan utilization scan_shift_sim vt_mix clock_tree \
+		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef

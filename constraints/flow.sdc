@@ -24,3 +24,9 @@ set_input_delay {*}$register_outside -min 0 -add_delay $scan_controls
 set_false_path -from [get_clocks cfg_clk] -through $scan_controls -to [get_clocks clk]
 # Each domain sees scan_en and scan_mode against its own clock, so the copy launched by the other clock is no real path.
 set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks cfg_clk]
+# scan_en changes only between the functional clock and the shift clock (10 ns), and every sign-off mode holds it
+# by case analysis, so its setup is taken over 11 core periods (9.8 ns), within the shift period. Hold keeps the
+# default edge, so the flow still repairs its races.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+# The hold edge of the multicycle above stays at the launch edge.
+set_multicycle_path -hold 10 -from [get_ports scan_en]

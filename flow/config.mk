@@ -71,8 +71,11 @@ export MRE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export MRE_TRUNK_STEP = 120
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 -repair_clock_nets \
 	-buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" -root_buf BUFx12f_ASAP7_75t_SL
-export MRE_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-export MRE_DELAY_STEP = 15
+# Clock gates are copied by placement so that each drives at most 12 registers, as a leaf buffer
+# does (clock_gates.tcl). With 20 registers on ICGx2 the gated registers came 59 ps after the gates'
+# clock pins on average and skew was 104 ps; with 12 on ICGx3, 36 ps and 68 ps (runs/cts2.rst).
+export MRE_GATE_CELL = ICGx3_ASAP7_75t_SL
+export MRE_GATE_SINKS = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair after the tree and after global routing stops at the worst 5% of the failing endpoints.
 export TNS_END_PERCENT = 5

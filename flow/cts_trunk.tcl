@@ -94,17 +94,10 @@ foreach load $loads {
 }
 global_connect
 
-# GATED CLOCKS
-# The tree builder takes a clock gate for a sink and leaves the flops behind it on the gate's output
-# alone, so every gated net is named as a root of its own. cts_repair.tcl balances the two kinds.
+# CLOCK GATES
+# Every gate drives its registers directly (clock_gates.tcl), so the tree is built for the two
+# clock roots alone, and the gates' clock pins are its sinks like the registers'.
+source $::env(MRE_FLOW)/clock_gates.tcl
 set roots [list clk_root [[[$block findBTerm cfg_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend roots [$gated getName]
-    }
-  }
-}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [join $roots]]]
 puts "cts_trunk: [llength $roots] clock roots"
