@@ -19,27 +19,37 @@ REPORTS = build/flow/reports/asap7/mre/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place check_floorplan clean_flow
 
-# ORFS follows flow.sdc alone, not the files that it sources.
+# ORFS judges stages by file dates; scripts/stage_stamps.py judges them by content first, so that
+# a fresh checkout reuses results whose inputs are unchanged and a changed hook reruns its stage.
+STAMPS = python3 scripts/stage_stamps.py
+LOGS = build/flow/logs/asap7/mre/$(FLOW_VARIANT)
+
 synth:
-	@if [ -n "$$(find constraints -name '*.sdc' -newer $(RESULTS)/1_synth.sdc 2>/dev/null)" ]; then touch constraints/flow.sdc; fi
+	$(STAMPS) check $(RESULTS) $(LOGS)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' synth
+	$(STAMPS) record synth $(RESULTS)
 
 floorplan: synth
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' floorplan
+	$(STAMPS) record floorplan $(RESULTS)
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' place
+	$(STAMPS) record place $(RESULTS)
 
 .PHONY: cts route finish views
 
 cts: place
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' cts
+	$(STAMPS) record cts $(RESULTS)
 
 route: cts
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' route
+	$(STAMPS) record route $(RESULTS)
 
 finish: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' finish
+	$(STAMPS) record finish $(RESULTS)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the

@@ -404,11 +404,18 @@ The core domain keeps working.
 Scan and clock gating
 ---------------------
 
-Scan is full, with 16 chains ordered by placement. No chain mixes ``clk`` and ``cfg_clk``, and
-none ends on a synchronizer's first stage. The reset synchronizers are the only flops left off
+Scan is full, with 16 chains: 15 on ``clk``, each through a vertical strip of the core, and one
+on ``cfg_clk``. Chains are stitched by placement and, once the clock tree exists, ordered by the
+leaf net that clocks each flop, so that a shift step crosses from one leaf to another only
+between groups. No chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's
+first stage. The reset synchronizers are the only flops left off
 the chains. Clock gates are ICG cells behind ``mre_clock_gate`` with the test enable tied to
 ``scan_en``. ``scan_mode`` holds both reset synchronizers' outputs inactive, so that the
 tester controls every flop through the chains.
+
+The RTL has one gate for each enable, up to 2,816 flops on one gate. The layout copies each gate
+by placement, so that every copy drives at most 12 flops near it from the same clock, enable and
+test enable; each copy then stands where a leaf buffer of the tree would.
 
 Units
 -----
@@ -479,7 +486,10 @@ Clock tree and timing plan
 ``clk`` enters at the south-west corner, while most sinks (the SAD array, the list builder and
 five macros) lie north and east. The tree is built from a trunk on M6 and M7 with a
 non-default rule to a root near the sinks' centroid, and is balanced over flops and SRAM clock
-pins together: insertion delay at most 350 ps and skew at most 80 ps over every sink. The port
+pins together: insertion delay at most 350 ps and skew at most 80 ps over every sink. Below the
+root the tree builder drives the ungated flops and the clock gates' copies; the SRAM clock pins
+are taken off before the tree is built and joined to the nearest leaf net after it, so that each
+SRAM is clocked with the flops around it. The port
 registers of all four edges are balanced as one group to the mean arrival, within 44 ps.
 ``cfg_clk`` has a small tree near the south edge.
 
