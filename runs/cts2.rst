@@ -48,3 +48,27 @@ paths (counted by what each buffer drives). Two changes followed:
 ``cts5`` (the database that ``base`` routes, at 8 threads): setup needed 515 endpoints'
 repair and ended at +0.56 ps; hold found 2,054 endpoints and inserted 5,435 buffers, ending at
 +9.91 ps against a margin of 10 ps. The tree after repair: insertion 336.4 ps, skew 67.9 ps.
+
+The tree at global route, and two trials that did not help
+----------------------------------------------------------
+
+``base``'s global-route database (``5_1_grt.odb``) read with global-route parasitics gives a
+wider tree than the placement estimate above, which takes every clock wire as M6: insertion
+376.1 ps and skew 104.8 ps. The ungated registers arrive between 272 and 333 ps, the gates'
+clock pins between 238 and 302 ps. The latest registers sit behind copies of the list builder's
+collocated-record gates near the root, each driving 12 registers over up to 48 x 24 um (65 ps from
+the gate's clock pin); the earliest gate copy hung on a net one stage above the leaves.
+
+Two changes were tried on ``run5``'s placement (``cts6``, ``cts7``), judged with the placement
+estimate:
+
+* gate groups limited to 20 um half-perimeter as well as 12 registers (2,440 copies), and sinks
+  on inner nets of the tree moved behind a leaf buffer of their own (35 sinks): the gates' own
+  delay fell to 16 to 34 ps, but their clock pins spread from 260 to 321 ps, and skew rose from
+  67.9 to 82.3 ps, insertion to 353.9 ps;
+* the same with ``-balance_levels``: an identical tree.
+
+Every sink of ``cts7`` sits seven buffers below the root, yet leaf arrivals spread by 62 ps; by
+40 um tiles, the south-west (the scaler between the strip buffers, 302 to 312 ps on average) is
+latest and the area east of the root (273 ps) earliest. Neither change was kept; the spread of
+the tree builder's leaves, not the gates, sets the skew.
