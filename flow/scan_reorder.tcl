@@ -103,25 +103,6 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend flops [$pin getInst]
     set net [[[$pin getInst] findITerm QN] getNet]
   }
-  # The last flop drives scan_out directly or through buffers: the tail is the port itself, or the
-  # input of the first of those buffers.
-  set last_net [[[lindex $flops end] findITerm QN] getNet]
-  set tail_pin ""
-  if {[lsearch -exact [$last_net getBTerms] $tail_port] >= 0} {
-    set tail_pin $tail_port
-  }
-  foreach iterm [$last_net getITerms] {
-    if {$tail_pin ne ""} break
-    if {[$iterm getIoType] ne "INPUT" || ![mre_is_plain_buffer [$iterm getInst]]} continue
-    set found [mre_next_in_chain [[[$iterm getInst] getFirstOutput] getNet]]
-    if {[lindex $found 0] eq "port"} {
-      set tail_pin $iterm
-    }
-  }
-  if {$tail_pin eq ""} {
-    error "scan_reorder: no path from the last flop to [$tail_port getName]"
-  }
-
   # NEW ORDER
   set groups [dict create]
   foreach flop $flops {
@@ -164,8 +145,17 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  lappend old_nets [$tail_pin getNet]
-  $tail_pin disconnect
+  # scan_out is taken off the old last flop's net, with the buffers that drove only it, and gets
+  # an output buffer of its own on the new last flop. A buffer on the old last flop's net may also
+  # drive functional loads, so no buffer input is moved.
+  set port_net [$tail_port getNet]
+  set port_driver [$port_net getFirstOutput]
+  set port_master BUFx2_ASAP7_75t_L
+  if {$port_driver ne "NULL" && [mre_is_plain_buffer [$port_driver getInst]]} {
+    set port_master [[[$port_driver getInst] getMaster] getName]
+  }
+  $tail_port disconnect
+  lappend old_nets $port_net
   set previous $head_net
   set previous_leaf ""
   foreach flop $order {
@@ -177,7 +167,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set previous_leaf $leaf
     set previous [[$flop findITerm QN] getNet]
   }
-  $tail_pin connect $previous
+  set master [[ord::get_db] findMaster $port_master]
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$c]
+  set port_box [[lindex [$tail_port getBPins] 0] getBBox]
+  $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block scan_out_net_$c]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $tail_port connect $out_net
   foreach net $old_nets {
     mre_remove_unloaded $net
   }
@@ -185,3 +183,4 @@ for {set c 0} {$c < $chain_count} {incr c} {
   puts "scan_reorder: chain $c, [llength $order] flops in [dict size $groups] leaf groups"
 }
 puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups"
+global_connect
