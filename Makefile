@@ -51,22 +51,46 @@ finish: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' finish
 	$(STAMPS) record finish $(RESULTS)
 
+# ECO ON THE ROUTED DATABASE
+# The last slew, capacitance and timing repair runs on the finished database of the variant, with
+# its extracted parasitics, in a variant of its own (flow/eco.tcl); the final report and the GDS are
+# made again there. Sign-off and the hand-off views read that variant.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = build/flow/results/asap7/mre/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the
 # constraints by mode. Each timing model is written in a session of its own: with both corners
 # loaded, the fast model would take the slow corner's clock-to-output delays.
 VIEWS = build/views
 
-views: finish
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=slow do-generate_abstract
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=fast do-generate_abstract
+views: eco
+	$(ORFS_ECO) CORNERS=slow do-generate_abstract
+	$(ORFS_ECO) CORNERS=fast do-generate_abstract
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mre.gds
-	cp $(RESULTS)/mre.lef $(VIEWS)/mre.lef
-	cp $(RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
-	cp $(RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
-	cp $(RESULTS)/6_final.v $(VIEWS)/mre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/mre.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mre.gds
+	cp $(ECO_RESULTS)/mre.lef $(VIEWS)/mre.lef
+	cp $(ECO_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
+	cp $(ECO_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mre.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mre.spef
 	cp constraints/*.sdc $(VIEWS)/
 
 check_floorplan:
@@ -109,15 +133,15 @@ checks: reset_x_sim scan_shift_sim vt_mix utilization
 # The whole level from a clean checkout to GDS, then the signoff command and the own checks, the
 # scan, Vt and clock checks on the final database with its extracted parasitics. Every step runs,
 # and the target fails if any of them fails.
-FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run final-checks
-signoff: finish
+signoff: eco
 	$(MAKE) -k signoff-run final-checks
 
 signoff-run:
-	signoff run signoff/mre.toml -j $(SIGNOFF_JOBS) --out build/signoff/mre
+	signoff run signoff/mre.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre
 
 final-checks:
 	$(MAKE) -k reset_x_sim check_floorplan utilization scan_shift_sim vt_mix clock_tree \
-		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef
+		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef

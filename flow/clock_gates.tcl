@@ -3,10 +3,10 @@
 # The RTL has one clock gate for each enable, and some drive many registers over a wide area
 # (u_scaler.u_pipe_gate: 2,816 flops across 192 x 135 um). Behind such a gate the tree builder
 # builds a tree of its own that it balances only coarsely with the rest (runs/cts1.rst: 212 ps of
-# skew). Each gate whose registers are more than MRE_GATE_SINKS is therefore cloned by placement:
-# its registers are split in halves across the longer side of their bounding box until each group
-# has at most MRE_GATE_SINKS, and each group gets its own copy of the gate at its centroid, with the
-# same clock, enable and test enable. Every gate, copied or not, takes the master MRE_GATE_CELL,
+# skew). Each gate is therefore copied by placement: its registers are split in halves across the
+# longer side of their bounding box until each group has at most MRE_GATE_SINKS registers within a
+# box of at most MRE_GATE_SPAN um half-perimeter, and each group gets its own copy of the gate at its
+# centroid, with the same clock, enable and test enable. Every gate, copied or not, takes the master MRE_GATE_CELL,
 # and drives its registers directly, as a leaf buffer of the tree does.
 # The function is unchanged: each copy computes the same gated clock from the same inputs.
 
@@ -16,10 +16,12 @@ if {$gate_master eq "NULL"} {
   error "clock_gates: no master $::env(MRE_GATE_CELL)"
 }
 set gate_limit $::env(MRE_GATE_SINKS)
+set span_limit $::env(MRE_GATE_SPAN)
 
-# Groups of at most gate_limit loads, by halving across the longer side of the bounding box.
-proc mre_split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
+# Groups of at most gate_limit loads within a bounding box of at most span_limit um half-perimeter,
+# by halving across the longer side of the bounding box.
+proc mre_split_loads {loads limit span_limit} {
+  if {[llength $loads] <= 1} {
     return [list $loads]
   }
   set points {}
@@ -35,17 +37,22 @@ proc mre_split_loads {loads limit} {
     set y_min [expr {min($y_min, $y)}]
     set y_max [expr {max($y_max, $y)}]
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [expr {($x_max - $x_min + $y_max - $y_min) / double($dbu)}]
+  if {[llength $loads] <= $limit && $span <= $span_limit} {
+    return [list $loads]
+  }
   set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
   set sorted {}
   foreach point [lsort -real -index $axis $points] {
     lappend sorted [lindex $point 0]
   }
   # The halves are sized so that both split into full groups where the count allows.
-  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set groups [expr {max(2, int(ceil([llength $loads] / double($limit))))}]
   set first [expr {int(ceil($groups / 2.0)) * [llength $loads] / $groups}]
   return [concat \
-    [mre_split_loads [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [mre_split_loads [lrange $sorted $first end] $limit]]
+    [mre_split_loads [lrange $sorted 0 [expr {$first - 1}]] $limit $span_limit] \
+    [mre_split_loads [lrange $sorted $first end] $limit $span_limit]]
 }
 
 set gates {}
@@ -68,7 +75,7 @@ foreach gate $gates {
       lappend loads $iterm
     }
   }
-  set groups [mre_split_loads $loads $gate_limit]
+  set groups [mre_split_loads $loads $gate_limit $span_limit]
   set index 0
   foreach group $groups {
     set largest [expr {max($largest, [llength $group])}]

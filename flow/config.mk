@@ -74,9 +74,14 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 # Clock gates are copied by placement so that each drives at most 12 registers, as a leaf buffer
 # does (clock_gates.tcl). With 20 registers on ICGx2 the gated registers came 59 ps after the gates'
 # clock pins on average and skew was 104 ps; with 12 on ICGx3, 36 ps and 68 ps (runs/cts2.rst).
+# A group also spans at most 20 um (half-perimeter of its box): at 12 registers over up to 48 x 24 um
+# a gate took 65 ps to its registers, and their clock pins' slew reached 110 ps at TT (runs/base.rst).
 export MRE_GATE_CELL = ICGx3_ASAP7_75t_SL
 export MRE_GATE_SINKS = 12
+export MRE_GATE_SPAN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# scan_out's buffer after the chains are reordered (scan_reorder.tcl), as the flow's port buffers.
+export MRE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Repair after the tree and after global routing stops at the worst 5% of the failing endpoints.
 export TNS_END_PERCENT = 5
 export MRE_SETUP_ITERATIONS = 400
@@ -84,6 +89,14 @@ export POST_CTS_TCL = $(MRE_FLOW)/cts_repair.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_FLOW)/route_layers.tcl
+
+# ECO
+# The repair after routing (eco.tcl) keeps 10% of the slew and capacitance limits, and 3 ps of setup
+# and hold, in hand.
+export MRE_ECO_SLEW_MARGIN = 10
+export MRE_ECO_CAP_MARGIN = 10
+export MRE_ECO_SETUP_MARGIN = 3
+export MRE_ECO_HOLD_MARGIN = 3
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MRE_FLOW)/final_layers.tcl

@@ -44,18 +44,24 @@ proc mre_next_in_chain {net} {
   return {}
 }
 
-# A buffer that drives nothing goes, with any buffer before it that drove only it.
+# A buffer left driving nothing goes, with any buffer before it that drove only it. They are
+# removed through the timer's own commands: removed in the database alone while the timer held the
+# tree, they crashed the repair that follows.
 proc mre_remove_unloaded {net} {
+  set removed 0
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [[lindex $iterms 0] getIoType] ne "OUTPUT"} return
+    if {[llength $iterms] != 1 || [[lindex $iterms 0] getIoType] ne "OUTPUT"} break
     set inst [[lindex $iterms 0] getInst]
-    if {![mre_is_plain_buffer $inst]} return
+    if {![mre_is_plain_buffer $inst]} break
     set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    set net_name [$net getName]
+    delete_instance [sta::find_instance [$inst getName]]
+    delete_net [sta::find_net $net_name]
+    incr removed
     set net $input
   }
+  return $removed
 }
 
 proc mre_is_synchronizer {inst} {
@@ -78,6 +84,8 @@ proc mre_snake {entries band} {
 }
 
 set chain_count 16
+set new_buffers 0
+set unloaded 0
 set reordered 0
 set group_steps 0
 for {set c 0} {$c < $chain_count} {incr c} {
@@ -145,17 +153,20 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  # scan_out is taken off the old last flop's net, with the buffers that drove only it, and gets
-  # an output buffer of its own on the new last flop. A buffer on the old last flop's net may also
-  # drive functional loads, so no buffer input is moved.
+  # scan_out keeps the buffer that drives it and nothing else, whose input moves to the new last
+  # flop. A buffer on the old last flop's net may also drive functional loads, so only that last
+  # buffer moves; where there is none, scan_out gets a new one.
   set port_net [$tail_port getNet]
   set port_driver [$port_net getFirstOutput]
-  set port_master BUFx2_ASAP7_75t_L
-  if {$port_driver ne "NULL" && [mre_is_plain_buffer [$port_driver getInst]]} {
-    set port_master [[[$port_driver getInst] getMaster] getName]
+  set tail_pin ""
+  if {$port_driver ne "NULL" && [mre_is_plain_buffer [$port_driver getInst]]
+      && [llength [$port_net getITerms]] == 1} {
+    set tail_pin [[$port_driver getInst] findITerm A]
+    lappend old_nets [$tail_pin getNet]
+    $tail_pin disconnect
+  } else {
+    $tail_port disconnect
   }
-  $tail_port disconnect
-  lappend old_nets $port_net
   set previous $head_net
   set previous_leaf ""
   foreach flop $order {
@@ -167,20 +178,25 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set previous_leaf $leaf
     set previous [[$flop findITerm QN] getNet]
   }
-  set master [[ord::get_db] findMaster $port_master]
-  set buffer [odb::dbInst_create $block $master scan_out_buffer_$c]
-  set port_box [[lindex [$tail_port getBPins] 0] getBBox]
-  $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
-  $buffer setPlacementStatus PLACED
-  set out_net [odb::dbNet_create $block scan_out_net_$c]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  $tail_port connect $out_net
+  if {$tail_pin ne ""} {
+    $tail_pin connect $previous
+  } else {
+    set master [[ord::get_db] findMaster $::env(MRE_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master scan_out_buffer_$c]
+    set port_box [[lindex [$tail_port getBPins] 0] getBBox]
+    $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block scan_out_net_$c]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $tail_port connect $out_net
+    incr new_buffers
+  }
   foreach net $old_nets {
-    mre_remove_unloaded $net
+    incr unloaded [mre_remove_unloaded $net]
   }
   incr reordered [llength $order]
   puts "scan_reorder: chain $c, [llength $order] flops in [dict size $groups] leaf groups"
 }
-puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups"
+puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups, $new_buffers new scan_out buffers, $unloaded buffers that drove only the old tails removed"
 global_connect
