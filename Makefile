@@ -54,7 +54,8 @@ finish: route
 # ECO ON THE ROUTED DATABASE
 # The last slew, capacitance and timing repair runs on the finished database of the variant, with
 # its extracted parasitics, in a variant of its own (flow/eco.tcl); the final report and the GDS are
-# made again there. Sign-off and the hand-off views read that variant.
+# made again there. Its detailed route still stops with DRT-1231 (runs/base.rst), so sign-off and
+# the hand-off views read the variant itself.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = build/flow/results/asap7/mre/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) \
@@ -81,16 +82,16 @@ eco: finish
 # loaded, the fast model would take the slow corner's clock-to-output delays.
 VIEWS = build/views
 
-views: eco
-	$(ORFS_ECO) CORNERS=slow do-generate_abstract
-	$(ORFS_ECO) CORNERS=fast do-generate_abstract
+views: finish
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=slow do-generate_abstract
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=fast do-generate_abstract
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mre.gds
-	cp $(ECO_RESULTS)/mre.lef $(VIEWS)/mre.lef
-	cp $(ECO_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
-	cp $(ECO_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mre.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mre.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mre.gds
+	cp $(RESULTS)/mre.lef $(VIEWS)/mre.lef
+	cp $(RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
+	cp $(RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
+	cp $(RESULTS)/6_final.v $(VIEWS)/mre.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mre.spef
 	cp constraints/*.sdc $(VIEWS)/
 
 check_floorplan:
@@ -133,15 +134,15 @@ checks: reset_x_sim scan_shift_sim vt_mix utilization
 # The whole level from a clean checkout to GDS, then the signoff command and the own checks, the
 # scan, Vt and clock checks on the final database with its extracted parasitics. Every step runs,
 # and the target fails if any of them fails.
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
+FINAL_DB = $(RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run final-checks
-signoff: eco
+signoff: finish
 	$(MAKE) -k signoff-run final-checks
 
 signoff-run:
-	signoff run signoff/mre.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre
+	signoff run signoff/mre.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre
 
 final-checks:
 	$(MAKE) -k reset_x_sim check_floorplan utilization scan_shift_sim vt_mix clock_tree \
-		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef

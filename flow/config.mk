@@ -88,6 +88,10 @@ export MRE_SETUP_ITERATIONS = 400
 export POST_CTS_TCL = $(MRE_FLOW)/cts_repair.tcl
 
 # GLOBAL ROUTE
+# Every repair of slew and capacitance keeps 20% in hand: repaired to the limit at global route,
+# 283 pins were over it once routed (runs/base.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_FLOW)/route_layers.tcl
 
 # ECO

@@ -3,10 +3,6 @@
 # the tree's mean arrival, and timing is repaired at both corners.
 source $::env(MRE_FLOW)/cts_balance.tcl
 source $::env(MRE_FLOW)/scan_reorder.tcl
-# The reordered chains and scan_out's new buffers leave long nets unbuffered: with them, a chain's
-# last flop drove 160 um of wire to scan_out (-250 ps).
-estimate_parasitics -placement
-repair_design_helper
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1

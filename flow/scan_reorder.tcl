@@ -44,26 +44,6 @@ proc mre_next_in_chain {net} {
   return {}
 }
 
-# A buffer left driving nothing goes, with any buffer before it that drove only it. They are
-# removed through the timer's own commands: removed in the database alone while the timer held the
-# tree, they crashed the repair that follows.
-proc mre_remove_unloaded {net} {
-  set removed 0
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [[lindex $iterms 0] getIoType] ne "OUTPUT"} break
-    set inst [[lindex $iterms 0] getInst]
-    if {![mre_is_plain_buffer $inst]} break
-    set input [[$inst findITerm A] getNet]
-    set net_name [$net getName]
-    delete_instance [sta::find_instance [$inst getName]]
-    delete_net [sta::find_net $net_name]
-    incr removed
-    set net $input
-  }
-  return $removed
-}
-
 proc mre_is_synchronizer {inst} {
   return [string match *sync*stage* [$inst getName]]
 }
@@ -153,16 +133,22 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  # scan_out keeps the buffer that drives it and nothing else, whose input moves to the new last
-  # flop. A buffer on the old last flop's net may also drive functional loads, so only that last
-  # buffer moves; where there is none, scan_out gets a new one.
+  # scan_out is driven by a string of buffers, each the only load of the one before, from a net of
+  # the old last flop; the first buffer of that string moves to the new last flop. A buffer before
+  # it may also drive functional loads, so it stays. Where there is no buffer, scan_out gets one.
+  # Nothing is removed: cells removed while the timer held the tree crashed the repair that follows.
   set port_net [$tail_port getNet]
-  set port_driver [$port_net getFirstOutput]
   set tail_pin ""
-  if {$port_driver ne "NULL" && [mre_is_plain_buffer [$port_driver getInst]]
-      && [llength [$port_net getITerms]] == 1} {
-    set tail_pin [[$port_driver getInst] findITerm A]
-    lappend old_nets [$tail_pin getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [mre_is_plain_buffer [$driver getInst]] && [llength [$port_net getITerms]] == 1} {
+    set tail_pin [[$driver getInst] findITerm A]
+    while 1 {
+      set input_net [$tail_pin getNet]
+      set driver [$input_net getFirstOutput]
+      if {$driver eq "NULL" || ![mre_is_plain_buffer [$driver getInst]]
+          || [llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]] > 0} break
+      set tail_pin [[$driver getInst] findITerm A]
+    }
     $tail_pin disconnect
   } else {
     $tail_port disconnect
@@ -193,10 +179,13 @@ for {set c 0} {$c < $chain_count} {incr c} {
     incr new_buffers
   }
   foreach net $old_nets {
-    incr unloaded [mre_remove_unloaded $net]
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] == 0 && [llength $iterms] == 1 && [[lindex $iterms 0] getIoType] eq "OUTPUT"} {
+      incr unloaded
+    }
   }
   incr reordered [llength $order]
   puts "scan_reorder: chain $c, [llength $order] flops in [dict size $groups] leaf groups"
 }
-puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups, $new_buffers new scan_out buffers, $unloaded buffers that drove only the old tails removed"
+puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups, $new_buffers new scan_out buffers, $unloaded cells left driving nothing"
 global_connect

@@ -2,10 +2,9 @@ include = "signoff/mre.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow variant whose results are judged: base_eco is what make builds, the base variant after
-# the ECO on its routed database.
+# The flow variant whose results are judged: base is what make builds.
 [vars]
-variant = "base_eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/mre/$variant/1_2_yosys.v"
