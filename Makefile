@@ -94,6 +94,12 @@ views: finish
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mre.spef
 	cp constraints/*.sdc $(VIEWS)/
 
+# The run record's picture, drawn from the GDS (KLayout's Python module, in PYTHON_EXE).
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/$(FLOW_VARIANT)_layout.png
+
 check_floorplan:
 	MRE_DB=$(RESULTS)/3_place.odb MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 	$(if $(CORE_UTILIZATION),MRE_UTILIZATION=$(CORE_UTILIZATION)) \

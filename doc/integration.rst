@@ -44,7 +44,8 @@ waits, with ``STATUS[0]`` set, until the first picture has left the engine.
 Physical
 --------
 
-* Outline about 263 x 164 um (run ``run5``), to be fixed at RTL freeze.
+* Outline fixed at RTL freeze: die 267.203 x 168.502 um (45,024.2 um2), core 263.142 x
+  164.160 um; the derivation is in the specification, Floorplan.
 * Pins: ``vec_``, ``luma_``, ``col_`` west; ``ref_`` north; ``dec_``, ``fld_`` east;
   ``cfg_`` and ``scan_`` south.
 * Signals use M1 to M7. M8 and M9 carry the block's power mesh, with pins on M9.

@@ -443,9 +443,10 @@ Floorplan
 ---------
 
 The core is a rectangle of 1.6:1 at 53% starting utilization of the synthesized cell and macro
-area. With the synthesis of run ``run5`` (22,752 um2 of cells and macros) that is
-43,197 um2, about 263 x 164 um. The outline is fixed at RTL freeze from the
-frozen netlist.
+area. The outline is fixed at RTL freeze (commit d72266c) from the frozen netlist, run ``run5``:
+22,751.97 um2 of cells and macros over 0.53 is 42,928 um2; at a height of 0.625 times the width
+and on the site grid the core is 263.142 x 164.160 um (43,197.4 um2, a starting utilization of
+52.7%), and with a 2 um margin the die is 267.203 x 168.502 um, 45,024.2 um2.
 
 The clock pin is at the south-west corner, where the encoder core's spine ends. Pins by edge:
 

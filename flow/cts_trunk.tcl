@@ -62,7 +62,9 @@ set repeater [[ord::get_db] findMaster $::env(MRE_TRUNK_BUFFER)]
 set margin [expr {2 * $dbu}]
 
 set loads [$port_net getITerms]
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Double width and spacing on M6 and M7 only: on M5, where the trunk meets its buffers, the wide
+# wire left six rectangle-only markers that detailed routing could not clear (runs/base.rst).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 set driver_net $port_net
 for {set stage 0} {$stage <= $stages} {incr stage} {
   set along [expr {$length * $stage / $stages}]
