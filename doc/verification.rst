@@ -46,6 +46,13 @@ Results
 runs, 100% of lines and branches, 29 of 30 mutants over all modules and 19 of 20 in control
 logic. The workload gives 1,996 cycles per CTU and a decision latency of 11 cycles.
 
+The whole sign-off run on run ``base`` (runs/base.rst) ran the twelve runs again on the
+synthesised and the final netlist, from three random starts and from all ones, and all passed;
+equivalence of the final netlist with the synthesised one was proved. The first routing's run
+had failed both, which placed a functional break in the scan chain reorder (a shared buffer was
+moved), since fixed. The proof of the final netlist against the RTL leaves 209 registers
+unmatched in their next state, with 562 RTL registers merged by synthesis; that is open.
+
 Two mutants survive. Neither can be seen at the ports:
 
 * ``mre_scaler.sv``, the case match of component 2 in the record assembly inverted. With

@@ -1,6 +1,8 @@
 Runs
 ====
 
+RTL freeze: commit d72266c is the last change to ``rtl/``, and the outline is fixed with it (the specification, Floorplan).
+
 Each run is an ORFS flow variant (``FLOW_VARIANT``) built by the Makefile from the commit
 named. Timing is at SS (``WC`` libraries) with the flow's placement parasitics; sign-off's
 extracted figures are recorded separately once a routed database exists.
@@ -72,9 +74,33 @@ extracted figures are recorded separately once a routed database exists.
      - run2's netlist
      - 11,860 hold buffers added
 
+   * - ``cts2`` to ``cts7``
+     - 3f2e568
+     - clock tree (measured before repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - run5's netlist
+     - skew 67.9 to 140.2 ps (placement estimate)
+
+   * - ``base``
+     - 59363f6 (placement of run5)
+     - GDS, whole sign-off run
+     - -18.6 (extracted)
+     - -0.04
+     - -4.2 at SS
+     - 0
+     - 6 router markers
+     - 121,695 placed
+     - 26,278 (61%)
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
 * ``run2.rst``: split product, setup repair at placement, ripple adders found (and ``run3``)
 * ``cts1.rst``: first clock tree and global route on run2's placement, limits missed
 * ``run5.rst``: ABC's delay mapping, placed setup met to within a picosecond
+* ``cts2.rst``: clock gates as leaf drivers, scan chains by clock leaf, trials on the gate groups
+* ``base.rst``: the first whole flow and sign-off run, with the RTL frozen at d72266c

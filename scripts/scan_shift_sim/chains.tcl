@@ -103,4 +103,5 @@ set header [open $::env(MRE_WORK)/chains.svh w]
 puts $header "localparam int CHAIN_LENGTH \[16\] = '{[join $lengths {, }]};"
 puts $header "localparam bit CHAIN_INVERTED \[16\] = '{[join $inversions {, }]};"
 close $header
-write_verilog -remove_cells {TAPCELL*} $::env(MRE_WORK)/netlist.v
+# Physical cells (taps, fillers, decaps) have no function and stay out of the netlist.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(MRE_WORK)/netlist.v
