@@ -87,3 +87,12 @@ max = 2048
 [[goal]]
 figure = "bench_max_decision_latency"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: die 267.203 x 168.502 um (45,024.2 um2), 1.6:1 at 53% starting utilization.
+# The bounds allow less than one placement site column either way.
+
+[[goal]]
+figure = "die_area_um2"
+min = 45020
+max = 45029
