@@ -100,6 +100,11 @@ PYTHON_EXE ?= python3
 picture:
 	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/$(FLOW_VARIANT)_layout.png
 
+# The README's floorplan picture, drawn from the final database: macros, cells by unit, pins, clock trunk.
+.PHONY: floorplan-picture
+floorplan-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/$(FLOW_VARIANT)_floorplan.png
+
 check_floorplan:
 	MRE_DB=$(RESULTS)/3_place.odb MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 	$(if $(CORE_UTILIZATION),MRE_UTILIZATION=$(CORE_UTILIZATION)) \

@@ -14,6 +14,8 @@ checkout builds placement with both.
 
 The picture is drawn from the GDS by ``scripts/gds_picture.py``: M4 blue, M5 light blue, M6
 orange, M7 red, the M8 and M9 mesh grey.
+The floorplan picture of the README (``base_floorplan.png``) is drawn from the same run's
+``6_final.odb`` by ``make floorplan-picture``.
 
 Results
 -------
