@@ -113,8 +113,11 @@ foreach gate $gates {
 }
 global_connect
 
-# Each copy adds a load to its gate's enable and test enable, spread over the gate's registers, so
-# those nets are buffered again.
+# scan_en gets a tree of its own over the scan flops and the copies.
+source $::env(MRE_FLOW)/scan_enable.tcl
+
+# Each copy adds a load to its gate's enable, spread over the gate's registers, so those nets are
+# buffered again.
 estimate_parasitics -placement
 repair_design_helper
 puts "clock_gates: [llength $gates] gates, $copies copies, at most $largest registers a gate"

@@ -56,6 +56,10 @@ export POST_GLOBAL_PLACE_TCL = $(MRE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(MRE_FLOW)/soften_keepouts.tcl
 export POST_DETAIL_PLACE_TCL = $(MRE_FLOW)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and at global route keeps 20 ps in hand: in run base the worst paths
+# (u_merge.tag_slot to u_merge.differ, a 57-load net in the path) read +0.1 ps at global route and
+# -18.6 ps once routed and extracted.
+export SETUP_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 0
 
 # ROUTING LAYERS
@@ -79,6 +83,17 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export MRE_GATE_CELL = ICGx3_ASAP7_75t_SL
 export MRE_GATE_SINKS = 12
 export MRE_GATE_SPAN = 20
+# scan_en's tree (scan_enable.tcl): leaves of at most 24 pins within 30 um, then eight drivers to a
+# buffer within 60 um, widened by 60 um a level.
+export MRE_ENABLE_LEAF_LOADS = 24
+export MRE_ENABLE_LEAF_SPAN = 30
+export MRE_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export MRE_ENABLE_FANOUT = 8
+export MRE_ENABLE_SPAN = 60
+export MRE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+# The ungated registers' tree is delayed at its root by buffers of about this delay (cts_balance.tcl).
+export MRE_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
+export MRE_BALANCE_STEP = 14
 export SKIP_CTS_REPAIR_TIMING = 1
 # scan_out's buffer after the chains are reordered (scan_reorder.tcl), as the flow's port buffers.
 export MRE_PORT_BUFFER = BUFx2_ASAP7_75t_L

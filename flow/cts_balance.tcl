@@ -111,15 +111,38 @@ proc mre_report_arrivals {label} {
   }
   puts [format "cts_balance: %s, all %d pins, insertion %.1f ps, skew %.1f ps" $label [llength $all] \
     [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  set ranges [dict create]
+  foreach kind {ungated gated sram} {
+    set values [dict get $groups $kind]
+    if {[llength $values] > 0} {
+      dict set ranges $kind [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return $ranges
+}
+
+# The skew over ungated, gated and SRAM pins if the ungated registers and the SRAMs, which hang on
+# their tree, came later by delay.
+proc mre_skew_with_delay {ranges delay} {
+  set low Inf
+  set high -Inf
+  dict for {kind range} $ranges {
+    set shift [expr {$kind eq "gated" ? 0.0 : $delay}]
+    set low [expr {min($low, [lindex $range 0] + $shift)}]
+    set high [expr {max($high, [lindex $range 1] + $shift)}]
+  }
+  return [expr {$high - $low}]
 }
 
 # SRAM CLOCK PINS
-# Each SRAM hangs on the nearest leaf net of the register tree, so that it is clocked with the flops
-# around it.
+# Each SRAM is clocked beside the nearest leaf of the register tree by a copy of that leaf's buffer,
+# fed from the same net, so that it is clocked with the flops around it. Hung on the leaf itself,
+# an SRAM's clock pin and wire took the leaf's other pins to 72 ps of slew at TT (runs/base.rst).
 set leaves [mre_leaf_nets [$block findNet clk_root]]
 puts "cts_balance: [llength $leaves] leaf nets under clk_root"
 foreach name $::mre_sram_clocks {
-  set clock_pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach net $leaves {
@@ -129,14 +152,63 @@ foreach name $::mre_sram_clocks {
       set best [list $distance $net]
     }
   }
-  $clock_pin connect [lindex $best 1]
-  puts [format "cts_balance: %s/clk on %s, %.1f um from its driver" $name [[lindex $best 1] getName] \
+  set leaf_buffer [[[lindex $best 1] getFirstOutput] getInst]
+  set master [$leaf_buffer getMaster]
+  set copy [odb::dbInst_create $block $master ${name}_clock_buffer]
+  set box [$sram getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - [$master getWidth] - $dbu}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  $copy setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $clock_pin connect $net
+  puts [format "cts_balance: %s/clk by a copy of %s, %.1f um from it" $name [$leaf_buffer getName] \
     [expr {[lindex $best 0] / double($dbu)}]]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ARRIVALS
-# Each clock gate stands one stage below a leaf buffer of the tree, so its registers come later by
-# the gate's delay; the gates' size and load (clock_gates.tcl) keep that within the skew limit.
-mre_report_arrivals "after the tree"
+# BALANCE
+# The tree builder balances the gate copies' clock pins, as macro sinks, with the ungated registers,
+# so the gated registers come later by the gate's delay (24 ps on average before routing). The
+# ungated registers' tree, with the SRAMs on it, is delayed at its root by one buffer at a time
+# while that narrows the whole spread by a picosecond or more, judged with the last buffer's delay.
+set ranges [mre_report_arrivals "after the tree"]
+set regs_net [$block findNet clk_root_regs]
+if {$regs_net eq "NULL"} {
+  error "cts_balance: no net clk_root_regs, the register tree's root"
+}
+set step $::env(MRE_BALANCE_STEP)
+set inserted 0
+while {[mre_skew_with_delay $ranges $step] < [mre_skew_with_delay $ranges 0] - 1 && $inserted < 6} {
+  set driver ""
+  foreach iterm [$regs_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "cts_balance: clk_root_regs has no driver"
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $::env(MRE_BALANCE_BUFFER) -net [get_nets [$regs_net getName]] \
+    -buffer_name clk_balance_${inserted}_buffer -net_name clk_balance_$inserted \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  # The new buffer is the root net's only load, and its output net takes the tree.
+  foreach iterm [$regs_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
+    }
+  }
+  incr inserted
+  estimate_parasitics -placement
+  set before [lindex [dict get $ranges ungated] 0]
+  set ranges [mre_report_arrivals "balance buffer $inserted"]
+  set step [expr {[lindex [dict get $ranges ungated] 0] - $before}]
+}

@@ -8,8 +8,8 @@
 #   6_0_start.odb, .sdc, .spef   the variant's 6_final.odb, 6_final.sdc and 6_final.spef
 #   6_1_fill.odb, .sdc           the repaired, rerouted and filled database for the final report
 #
-# Only new, resized and moved cells move: the other cells keep their places, and the router keeps
-# every wire but those of the nets whose pins changed and of the cells on or beside a changed cell.
+# Only new and resized cells move: the other cells keep their places, and the router keeps every
+# wire but those of the nets whose pins changed or that reach a changed or moved cell.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -77,7 +77,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new or resized cell that abuts an unchanged one can take the access points of the neighbour's
+# pins (DRT-1231 on a flop's SE pin beside a new hold buffer), so changed cells keep a site free on
+# each side.
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend padded [$inst getName]
+  }
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded] > 0} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -94,46 +109,12 @@ foreach net [$block getNets] {
     dict set rerouted $name $net
   }
 }
-# A cell beside a changed one can lose the router's access to its pins (DRT-1231 on a flop's SE pin
-# next to a new buffer): the nets of cells within 1 um of a changed cell are routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set bins [dict create]
-set touched {}
+set touched 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend bins "$x,[expr {[$box yMin] / $bin}]" $inst
-  }
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend touched $inst
-  }
-}
-set margin $dbu
-set neighbours [dict create]
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin - 1}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins "$x,$y"]} continue
-      foreach other [dict get $bins "$x,$y"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1
-            && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -141,17 +122,55 @@ dict for {name inst} $neighbours {
     }
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc mre_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: $changed new or resized cells, [llength $touched] cells new, resized or moved, [dict size $neighbours] cells on or beside them, [dict size $rerouted] nets to route again"
+mre_destroy_wires [dict values $rerouted]
+puts "eco: $changed new or resized cells, $touched cells new, resized or moved, [dict size $rerouted] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+
+# DETAILED ROUTE
+# Where the router still finds a pin without an access point (DRT-1231), that pin's cell loses the
+# wires of all its nets and the route is run again, a few times at most.
+set attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  set log $::env(REPORTS_DIR)/6_eco_route_$attempt.log
+  set failed [catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1}} message]
+  if {!$failed} break
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == $attempts} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set nets {}
+  foreach {line pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    puts "eco: attempt $attempt, $pin has no access point, [llength $nets] nets lose their wires"
+  }
+  mre_destroy_wires $nets
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

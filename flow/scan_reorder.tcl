@@ -153,6 +153,24 @@ for {set c 0} {$c < $chain_count} {incr c} {
   } else {
     $tail_port disconnect
   }
+  # A chain whose first flop hangs on the port itself gets a buffer at the port, as every other
+  # input port has.
+  if {[llength [$head_net getBTerms]] > 0} {
+    set master [[ord::get_db] findMaster $::env(MRE_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master scan_in_buffer_$c]
+    set port_box [[lindex [$head getBPins] 0] getBBox]
+    $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block scan_in_net_$c]
+    foreach iterm [$head_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $head_net
+    [$buffer findITerm Y] connect $buffered
+    set head_net $buffered
+    incr new_buffers
+  }
   set previous $head_net
   set previous_leaf ""
   foreach flop $order {
@@ -187,5 +205,5 @@ for {set c 0} {$c < $chain_count} {incr c} {
   incr reordered [llength $order]
   puts "scan_reorder: chain $c, [llength $order] flops in [dict size $groups] leaf groups"
 }
-puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups, $new_buffers new scan_out buffers, $unloaded cells left driving nothing"
+puts "scan_reorder: $reordered flops, $group_steps steps between leaf groups, $new_buffers new port buffers, $unloaded cells left driving nothing"
 global_connect
