@@ -102,7 +102,6 @@ picture:
 
 check_floorplan:
 	MRE_DB=$(RESULTS)/3_place.odb MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
-	$(if $(CORE_UTILIZATION),MRE_UTILIZATION=$(CORE_UTILIZATION)) \
 	openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 clean_flow:

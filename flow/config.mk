@@ -36,10 +36,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The core is sized from the synthesized cell and macro area at 53% and 1.6:1 (height over width 0.625).
-export CORE_UTILIZATION ?= 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline is the one fixed at RTL freeze (specification, Floorplan). It is given as coordinates,
+# because sizing the core from the synthesized area moves it whenever synthesis changes. The core
+# snaps to the site grid, 263.142 x 164.160 um from (2.052, 2.160).
+export DIE_AREA = 0 0 267.203 168.502
+export CORE_AREA = 2 2 265.203 166.502
 export POST_FLOORPLAN_TCL = $(MRE_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(MRE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1

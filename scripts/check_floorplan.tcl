@@ -6,21 +6,20 @@ proc fail {message} {
 }
 
 # INPUTS
-# MRE_DB is the placed .odb or a .def, MRE_SYNTH_STAT the Yosys stat report, and MRE_UTILIZATION the
-# starting utilization when a run overrides it.
+# MRE_DB is the placed .odb or a .def and MRE_SYNTH_STAT the Yosys stat report.
 foreach name {MRE_DB MRE_SYNTH_STAT} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL $name is not set or names no file"
     exit 1
   }
 }
-set utilization_target [expr {[info exists ::env(MRE_UTILIZATION)] ? $::env(MRE_UTILIZATION) : 53}]
+set utilization_target 53
 
 # FLOW SETTINGS
 set config [open [file join [file dirname [info script]] .. flow config.mk]]
 set settings [read $config]
 close $config
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_ASPECT_RATIO 0.625} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $settings -> value] || $value ne $expected} {
     fail "setting: $name is not $expected"
   }

@@ -28,7 +28,6 @@ vt_mix:
 
 utilization:
 	MRE_DB=$(PLACED_DB) MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
-	$(if $(CORE_UTILIZATION),MRE_UTILIZATION=$(CORE_UTILIZATION)) \
 	$(CHECK_OPENROAD) scripts/utilization.tcl
 
 clock_tree:

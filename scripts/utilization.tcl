@@ -1,20 +1,8 @@
 # INPUTS
-# MRE_DB is the placed database, MRE_SYNTH_STAT the Yosys stat report of the same run, and
-# MRE_UTILIZATION the run's CORE_UTILIZATION when it is not the one in flow/config.mk.
+# MRE_DB is the placed database and MRE_SYNTH_STAT the Yosys stat report of the same run.
 foreach name {MRE_DB MRE_SYNTH_STAT} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "utilization: FAIL, $name is not set or names no file"
-    exit 1
-  }
-}
-if {[info exists ::env(MRE_UTILIZATION)] && $::env(MRE_UTILIZATION) ne ""} {
-  set setting $::env(MRE_UTILIZATION)
-} else {
-  set config [open [file join [file dirname [info script]] .. flow config.mk]]
-  set found [regexp -line {^export CORE_UTILIZATION\s*\??=\s*([0-9.]+)\s*$} [read $config] -> setting]
-  close $config
-  if {!$found} {
-    puts "utilization: FAIL, no CORE_UTILIZATION in flow/config.mk"
     exit 1
   }
 }
@@ -55,18 +43,12 @@ set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set free [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization: core %.0f um2, macros %.0f um2, placed cells %.0f um2, synthesized %.0f um2" \
   $core_area $macro_area $cell_area $synth_area]
-puts [format "utilization: starting %.1f%% (CORE_UTILIZATION %s), placed %.1f%% of the core, cells %.1f%% of the free area" \
-  $starting $setting $placed $free]
+puts [format "utilization: starting %.1f%%, placed %.1f%% of the core, cells %.1f%% of the free area" \
+  $starting $placed $free]
 
 # BOUNDS
-set failures 0
-foreach {label value} [list CORE_UTILIZATION $setting "starting utilization" $starting] {
-  if {abs($value - 53.0) > 3.0} {
-    puts [format "utilization: FAIL, %s is %.1f%%, outside 53%% +-3" $label $value]
-    incr failures
-  }
-}
-if {$failures > 0} {
+if {abs($starting - 53.0) > 3.0} {
+  puts [format "utilization: FAIL, starting utilization is %.1f%%, outside 53%% +-3" $starting]
   exit 1
 }
 puts "utilization: pass"
