@@ -34,6 +34,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Unpacked arrays are mapped to registers while the RTL is read, so that every flop keeps the name
+# of its RTL word (flow/flop_arrays.tcl).
+export SYNTH_CANONICALIZE_TCL = $(MRE_FLOW)/flop_arrays.tcl
 
 # FLOORPLAN
 # The outline is the one fixed at RTL freeze (specification, Floorplan). It is given as coordinates,

@@ -27,7 +27,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Per stage: repository files, sections of config.mk (by their heading) and result files.
 STAGES = [
-    ("synth", ["design.json", "rtl/*.sv", "constraints/*.sdc"],
+    ("synth", ["design.json", "rtl/*.sv", "constraints/*.sdc", "flow/flop_arrays.tcl"],
      ["", "SOURCES", "MACROS", "LIBRARIES", "SYNTHESIS"],
      ["1_*", "mem*.json", "clock_period.txt"]),
     ("floorplan", ["flow/scan_replace.tcl", "flow/macros.tcl", "flow/pdn.tcl"],
