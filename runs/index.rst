@@ -96,6 +96,17 @@ extracted figures are recorded separately once a routed database exists.
      - 121,695 placed
      - 26,278 (61%)
 
+   * - ``rtlfix``
+     - 950119a
+     - floorplan
+     - not run
+     - 
+     - 
+     - 
+     - 
+     - 104,892 at synthesis
+     - 22,501 synthesized
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -104,3 +115,4 @@ Records:
 * ``run5.rst``: ABC's delay mapping, placed setup met to within a picosecond
 * ``cts2.rst``: clock gates as leaf drivers, scan chains by clock leaf, trials on the gate groups
 * ``base.rst``: the first whole flow and sign-off run, with the RTL frozen at d72266c
+* ``rtlfix.rst``: register names kept through synthesis for the rtl check
