@@ -256,6 +256,10 @@ module mre_merge
   logic        pu_ctu_last;
   logic [5:0]  pu_x_left;              // block columns and rows of the neighbours, -1 to 16
   logic [5:0]  pu_x_inner;
+  logic [5:1]  pu_x_left_high;
+  logic [5:1]  pu_x_inner_high;
+  logic [5:1]  pu_y_up_high;
+  logic [5:1]  pu_y_inner_high;
   logic [5:0]  pu_x_right;
   logic [5:0]  pu_y_up;
   logic [5:0]  pu_y_inner;
@@ -356,16 +360,21 @@ module mre_merge
       pu_z <= {next_p, 2'b00};
       pu_quad_last <= (next_level == 2'd2) & (next_p[3:0] == 4'd15);
       pu_ctu_last <= (next_level == 2'd2) & (next_p == 6'd63);
-      pu_x_left <= 6'(start_bx) - 6'd1;
-      pu_x_inner <= 6'(start_bx) + 6'(start_size) - 6'd1;
+      pu_x_left_high <= 5'((6'(start_bx) - 6'd1) >> 1);
+      pu_x_inner_high <= 5'((6'(start_bx) + 6'(start_size) - 6'd1) >> 1);
       pu_x_right <= 6'(start_bx) + 6'(start_size);
-      pu_y_up <= 6'(start_by) - 6'd1;
-      pu_y_inner <= 6'(start_by) + 6'(start_size) - 6'd1;
+      pu_y_up_high <= 5'((6'(start_by) - 6'd1) >> 1);
+      pu_y_inner_high <= 5'((6'(start_by) + 6'(start_size) - 6'd1) >> 1);
       pu_y_down <= 6'(start_by) + 6'(start_size);
       pu_x_mid <= start_x_mid;
       pu_y_mid <= start_y_mid;
     end
   end
+
+  assign pu_x_left = {pu_x_left_high, 1'b1};
+  assign pu_x_inner = {pu_x_inner_high, 1'b1};
+  assign pu_y_up = {pu_y_up_high, 1'b1};
+  assign pu_y_inner = {pu_y_inner_high, 1'b1};
 
   // NEIGHBOUR ADDRESS
   logic [5:0]  lx;

@@ -1,7 +1,7 @@
 Runs
 ====
 
-RTL freeze: commit d72266c is the last change to ``rtl/``, and the outline is fixed with it (the specification, Floorplan).
+RTL freeze: commit d72266c, and the outline is fixed with it (the specification, Floorplan). The one later change to ``rtl/`` makes four register bits of the list builder that are always 1 constant, with ``rtlfix.rst`` as its written reason; it changes no function.
 
 Each run is an ORFS flow variant (``FLOW_VARIANT``) built by the Makefile from the commit
 named. Timing is at SS (``WC`` libraries) with the flow's placement parasitics; sign-off's

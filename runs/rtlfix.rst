@@ -42,9 +42,10 @@ again, because no random cycle starts a PU::
     error run: nothing behind [[retimed]] changed in the random cycles (u_merge.nb_ar_read,
     u_merge.nb_bank[0], u_merge.nb_bank[1] and 5 more)
 
-In a scratch copy of the RTL that stores only bits 5:1 of the four registers and appends the
-constant 1, no register differs on the synthesized netlist. The RTL in the repository is
-unchanged.
+In a copy of the RTL that stores only bits 5:1 of the four registers and appends the constant 1,
+no register differs on the synthesized netlist. The RTL takes that change: it is the one change
+to ``rtl/`` after the freeze, this record is its written reason, and it changes no function (the
+four bits are 1 whenever they are read, and synthesis had already made them constant).
 
 Results
 -------

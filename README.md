@@ -24,8 +24,9 @@ not drawn. The routed picture from the GDS is in the run record `runs/base.rst`.
 run `base` ends SIGNOFF OPEN: every check that fails is in `signoff/pending` with its figure
 (setup -18.6 ps and hold -4.2 ps at SS, clock-pin slew at TT, nine slew pins at FF, two scan
 ports without a buffer, six router markers on the clock trunk, and the RTL-to-netlist proof).
-The design is flat, so the sign-off timing is its flat timing. The RTL is frozen at commit
-d72266c, and the outline with it: die 267.203 x 168.502 um (45,024.2 um2).
+The design is flat, so the sign-off timing is its flat timing. The RTL was frozen at commit
+d72266c, and the outline with it; the one change after that, four register bits that are always 1
+made constant in the list builder (runs/rtlfix.rst), changes no function: die 267.203 x 168.502 um (45,024.2 um2).
 
 ## Targets and measured results
 
