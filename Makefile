@@ -54,8 +54,7 @@ finish: route
 # ECO ON THE ROUTED DATABASE
 # The last slew, capacitance and timing repair runs on the finished database of the variant, with
 # its extracted parasitics, in a variant of its own (flow/eco.tcl); the final report and the GDS are
-# made again there. Its detailed route still stops with DRT-1231 (runs/base.rst), so sign-off and
-# the hand-off views read the variant itself.
+# made again there. Sign-off and the hand-off views read this variant.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = build/flow/results/asap7/mre/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) \
@@ -67,6 +66,9 @@ ORFS_ECO = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: eco
 eco: finish
+	$(MAKE) $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
@@ -82,16 +84,16 @@ eco: finish
 # loaded, the fast model would take the slow corner's clock-to-output delays.
 VIEWS = build/views
 
-views: finish
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=slow do-generate_abstract
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' CORNERS=fast do-generate_abstract
+views: eco
+	$(ORFS_ECO) CORNERS=slow do-generate_abstract
+	$(ORFS_ECO) CORNERS=fast do-generate_abstract
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mre.gds
-	cp $(RESULTS)/mre.lef $(VIEWS)/mre.lef
-	cp $(RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
-	cp $(RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
-	cp $(RESULTS)/6_final.v $(VIEWS)/mre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/mre.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mre.gds
+	cp $(ECO_RESULTS)/mre.lef $(VIEWS)/mre.lef
+	cp $(ECO_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
+	cp $(ECO_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mre.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mre.spef
 	cp constraints/*.sdc $(VIEWS)/
 
 # The run record's picture, drawn from the GDS (KLayout's Python module, in PYTHON_EXE).
@@ -144,15 +146,17 @@ checks: reset_x_sim scan_shift_sim vt_mix utilization
 # The whole level from a clean checkout to GDS, then the signoff command and the own checks, the
 # scan, Vt and clock checks on the final database with its extracted parasitics. Every step runs,
 # and the target fails if any of them fails.
-FINAL_DB = $(RESULTS)/6_final.odb
+# SIGNOFF_ARGS takes --record for a run whose figures are to be recorded in runs/signoff.csv.
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run final-checks
-signoff: finish
+signoff: eco
 	$(MAKE) -k signoff-run final-checks
 
 signoff-run:
-	signoff run signoff/mre.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre
+	signoff run signoff/mre.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mre
 
 final-checks:
 	$(MAKE) -k reset_x_sim check_floorplan utilization scan_shift_sim vt_mix clock_tree \
-		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS)/6_final.spef
+		SCAN_DB=$(FINAL_DB) VT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef

@@ -36,7 +36,7 @@ STAGES = [
                "flow/place_repair.tcl", "flow/check_place.tcl"],
      ["PLACEMENT", "ROUTING LAYERS"], ["3_*"]),
     ("cts", ["flow/cts_trunk.tcl", "flow/clock_gates.tcl", "flow/cts_balance.tcl",
-             "flow/scan_reorder.tcl", "flow/cts_repair.tcl"],
+             "flow/scan_enable.tcl", "flow/scan_reorder.tcl", "flow/cts_repair.tcl"],
      ["CLOCK TREE"], ["4_*"]),
     ("route", ["flow/route_layers.tcl"], ["GLOBAL ROUTE"], ["5_*", "route.guide"]),
     ("finish", ["flow/final_layers.tcl"], ["FINISH"], ["6_*", "mre*.lef", "mre_*.lib"]),
