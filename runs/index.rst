@@ -107,6 +107,28 @@ extracted figures are recorded separately once a routed database exists.
      - 104,892 at synthesis
      - 22,501 synthesized
 
+   * - ``clean1``
+     - 72efe2f
+     - global route (stopped)
+     - -13.6 (global route)
+     - -18.5
+     - +9.5 after the tree
+     - 0
+     - not routed
+     - base's netlist
+     - 
+
+   * - ``c1`` to ``c5``
+     - working tree before 31b8bed
+     - clock tree
+     - +20.0 after the tree (c4, c5)
+     - 
+     - +8.0
+     - 
+     - 
+     - clean1's placement
+     - skew 63.2 to 97.2 ps (placement estimate)
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -116,3 +138,5 @@ Records:
 * ``cts2.rst``: clock gates as leaf drivers, scan chains by clock leaf, trials on the gate groups
 * ``base.rst``: the first whole flow and sign-off run, with the RTL frozen at d72266c
 * ``rtlfix.rst``: register names kept through synthesis for the rtl check
+* ``clean1.rst``: the committed flow from an empty build, stopped at global route
+* ``cts3.rst``: tree trials on the clean placement
