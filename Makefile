@@ -111,8 +111,9 @@ clean_flow:
 
 # CHECKS
 SIGNOFF_JOBS ?= 6
+EARLY_RUN = signoff run signoff/mre.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-.PHONY: test model-test cases early ci
+.PHONY: test model-test cases early early-run
 
 test:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
@@ -124,9 +125,28 @@ cases:
 	python3 model/gen_cases.py
 
 early: place
-	signoff run signoff/mre.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	$(EARLY_RUN)
 
-ci: model-test test place check_floorplan early
+early-run:
+	$(EARLY_RUN)
+
+# CONTINUOUS INTEGRATION
+# The model checks, the bench groups and the flow through placement share nothing, so they run
+# side by side; once placement is done, the floorplan check and the early run share its database.
+# Threads add up to about 15: the bench groups take 10 beside the flow's 4, and then the early
+# run takes 10 beside the floorplan check's 4.
+CI_SIGNOFF_JOBS ?= 10
+
+.PHONY: ci ci-layout
+
+ci:
+	$(MAKE) -k -j 3 --output-sync=target model-test test ci-layout SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+# The flow gets a serial make of its own, because in a parallel one OpenROAD-flow-scripts would
+# run its synthesis rule, which writes both the netlist and its SDC, once for each.
+ci-layout:
+	$(MAKE) -j1 place
+	$(MAKE) -k -j 2 check_floorplan early-run
 
 # OWN CHECKS
 # What the signoff command does not measure: scan shift, a four-state reset simulation,
