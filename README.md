@@ -70,7 +70,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 
 | command | does |
 |---|---|
-| `make ci` | the test command (28 minutes on a clean checkout, against an aim of 20): model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: the model checks and `signoff run --only lock,design,bench,coverage,mutants` run beside the flow through placement, and then the floorplan and scan check beside `signoff run --early` on the placed database. A clean checkout of commit 22e1b68 took 25 minutes on a shared machine, against an aim of 20, of which the flow through placement took 22.5 |
 | `make test` | bench, coverage and mutants through `signoff` |
 | `make model-test` | the model's own checks |
 | `make cases` | regenerates `tests/cases/` |
