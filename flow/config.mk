@@ -114,12 +114,11 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_FLOW)/route_layers.tcl
 
 # ECO
-# The repair after routing (eco.tcl) keeps 10% of the slew and capacitance limits, and 3 ps of setup
-# and hold, in hand.
-export MRE_ECO_SLEW_MARGIN = 10
-export MRE_ECO_CAP_MARGIN = 10
+# The Vt repair after routing (eco.tcl) aims 3 ps beyond zero for setup and hold, and slows a cell
+# for hold only where its setup slack is at least 30 ps.
 export MRE_ECO_SETUP_MARGIN = 3
 export MRE_ECO_HOLD_MARGIN = 3
+export MRE_ECO_SETUP_GUARD = 30
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MRE_FLOW)/final_layers.tcl
