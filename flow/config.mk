@@ -95,6 +95,11 @@ export MRE_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export MRE_ENABLE_FANOUT = 8
 export MRE_ENABLE_SPAN = 60
 export MRE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+# Leaves whose registers come more than 30 ps after the mean are fed from an earlier net within
+# 120 um, counting 0.3 ps for each um of the new wire (cts_retap.tcl).
+export MRE_RETAP_LATE = 30
+export MRE_RETAP_REACH = 120
+export MRE_RETAP_WIRE = 0.3
 # The ungated registers' tree is delayed at its root by buffers of about this delay (cts_balance.tcl).
 export MRE_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
 export MRE_BALANCE_STEP = 14

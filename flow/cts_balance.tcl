@@ -123,7 +123,7 @@ proc mre_report_arrivals {label} {
 
 # The skew over ungated, gated and SRAM pins if the ungated registers and the SRAMs, which hang on
 # their tree, came later by delay.
-proc mre_skew_with_delay {ranges delay} {
+proc mre_spread_with_delay {ranges delay} {
   set low Inf
   set high -Inf
   dict for {kind range} $ranges {
@@ -131,7 +131,16 @@ proc mre_skew_with_delay {ranges delay} {
     set low [expr {min($low, [lindex $range 0] + $shift)}]
     set high [expr {max($high, [lindex $range 1] + $shift)}]
   }
+  return [list $low $high]
+}
+
+proc mre_skew_with_delay {ranges delay} {
+  lassign [mre_spread_with_delay $ranges $delay] low high
   return [expr {$high - $low}]
+}
+
+proc mre_insertion_with_delay {ranges delay} {
+  return [lindex [mre_spread_with_delay $ranges $delay] 1]
 }
 
 # SRAM CLOCK PINS
@@ -174,11 +183,16 @@ foreach name $::mre_sram_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LATE LEAVES
+source $::env(MRE_FLOW)/cts_retap.tcl
+mre_report_arrivals "late leaves fed again"
+
 # BALANCE
 # The tree builder balances the gate copies' clock pins, as macro sinks, with the ungated registers,
 # so the gated registers come later by the gate's delay (24 ps on average before routing). The
 # ungated registers' tree, with the SRAMs on it, is delayed at its root by one buffer at a time
-# while that narrows the whole spread by a picosecond or more, judged with the last buffer's delay.
+# while that narrows the whole spread by a picosecond or more without raising the latest arrival,
+# judged with the last buffer's delay.
 set ranges [mre_report_arrivals "after the tree"]
 set regs_net [$block findNet clk_root_regs]
 if {$regs_net eq "NULL"} {
@@ -186,7 +200,9 @@ if {$regs_net eq "NULL"} {
 }
 set step $::env(MRE_BALANCE_STEP)
 set inserted 0
-while {[mre_skew_with_delay $ranges $step] < [mre_skew_with_delay $ranges 0] - 1 && $inserted < 6} {
+while {[mre_skew_with_delay $ranges $step] < [mre_skew_with_delay $ranges 0] - 1
+       && [mre_insertion_with_delay $ranges $step] <= [mre_insertion_with_delay $ranges 0]
+       && $inserted < 6} {
   set driver ""
   foreach iterm [$regs_net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
