@@ -80,21 +80,58 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the
-# constraints by mode. Each timing model is written in a session of its own: with both corners
-# loaded, the fast model would take the slow corner's clock-to-output delays.
+# constraints by mode, written from the ECO variant. Each mode's SDC is written out resolved
+# (scripts/write_views_sdc.tcl), so that it sources no file of this machine.
 VIEWS = build/views
+VIEW_MODES = func capture shift
+VIEWS_VARIANT = $(ECO_VARIANT)_views
+VIEWS_RESULTS = build/flow/results/asap7/mre/$(VIEWS_VARIANT)
+ORFS_VIEWS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	FLOW_VARIANT=$(VIEWS_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 
+.PHONY: views views-write views-sdc-check
 views: eco
-	$(ORFS_ECO) CORNERS=slow do-generate_abstract
-	$(ORFS_ECO) CORNERS=fast do-generate_abstract
-	mkdir -p $(VIEWS)
+	$(MAKE) views-write
+
+# views-write takes the ECO variant as it stands, so ECO_VARIANT can name any finished database.
+views-write:
+	mkdir -p $(VIEWS) $(VIEWS_RESULTS)
+	for mode in $(VIEW_MODES); do \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/write_views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			MRE_VIEWS_MODE=$$mode MRE_VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	done
+
+# The timing models come from the functional mode in a variant of their own, without the ports'
+# driving cells: write_timing_model counts the clock port's driver into every arc, and the top's
+# own clock driver would count it again.
+	ln -sf $(CURDIR)/$(ECO_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.odb
+	ln -sf $(CURDIR)/$(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/6_final.spef
+	grep -v '^set_driving_cell' $(VIEWS)/mre_func.sdc > $(VIEWS_RESULTS)/6_final.sdc
+
+# Each timing model is written in a session of its own: with both corners loaded, the fast model
+# would take the slow corner's clock-to-output delays.
+	$(ORFS_VIEWS) CORNERS=slow do-generate_abstract
+	$(ORFS_VIEWS) CORNERS=fast do-generate_abstract
+
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mre.gds
-	cp $(ECO_RESULTS)/mre.lef $(VIEWS)/mre.lef
-	cp $(ECO_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
-	cp $(ECO_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
+	cp $(VIEWS_RESULTS)/mre.lef $(VIEWS)/mre.lef
+	cp $(VIEWS_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
+	cp $(VIEWS_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mre.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mre.spef
-	cp constraints/*.sdc $(VIEWS)/
+	$(MAKE) views-sdc-check
+
+# Every mode's SDC must read into a fresh sta session that holds only the netlist and libraries.
+views-sdc-check:
+	for mode in $(VIEW_MODES); do \
+		FLOW_HOME=$(FLOW_HOME) MRE_VIEWS_DIR=$(VIEWS) MRE_VIEWS_MODE=$$mode \
+			MRE_LOG=build/checks/views/read_$$mode.log \
+			timeout 600 sta -no_splash -exit scripts/read_views_sdc.tcl || exit 1; \
+	done
 
 # The run record's picture, drawn from the GDS (KLayout's Python module, in PYTHON_EXE).
 PYTHON_EXE ?= python3
