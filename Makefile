@@ -133,6 +133,20 @@ views-sdc-check:
 			timeout 600 sta -no_splash -exit scripts/read_views_sdc.tcl || exit 1; \
 	done
 
+# INTEGRATION LOAD
+# The views read once as the encoder core would take them: the abstract placed as a macro in a
+# small top, each Liberty in a session of its own, and the ports timed against their budgets.
+INTEGRATION = build/integration
+
+.PHONY: integration-load
+integration-load:
+	mkdir -p $(INTEGRATION)
+	for corner in ss ff; do \
+		FLOW_HOME=$(FLOW_HOME) MRE_VIEWS_DIR=$(VIEWS) MRE_CORNER=$$corner MRE_LOAD_DIR=$(INTEGRATION) \
+			timeout 600 openroad -exit -no_splash -threads $(NUM_CORES) -log $(INTEGRATION)/load_$$corner.log \
+			scripts/integration_load.tcl || exit 1; \
+	done
+
 # The run record's picture, drawn from the GDS (KLayout's Python module, in PYTHON_EXE).
 PYTHON_EXE ?= python3
 .PHONY: picture
