@@ -1,27 +1,120 @@
 Integration notes
 =================
 
-These notes are for the encoder core that instantiates ``mre``. The ports, formats and
+``mre`` is one flat hard macro for the encoder core that instantiates it. The ports, formats and
 register map are in the interface notes, and the rules behind every result in the
-specification.
+specification. These notes give what the encoder core needs around the block: pins and budgets,
+clocks and resets, power, and the views that are handed over.
 
-Hand-off views
---------------
+The block is not signed off yet. Figures that belong to the final run are written here as
+fields (for example *final run: insertion delay*) and are filled from that run's sign-off and
+own checks. Figures of earlier runs are given with the run that made them.
 
-The block is delivered as GDS, a LEF abstract, Liberty timing models at SS and FF, the final
-netlist, SPEF and the SDC of each mode. Each view is written by the Makefile from the routed
-database. At this point the block has been placed but not routed, so none of these views
-exists yet and no figure below comes from a routed database.
+Physical
+--------
 
-Clocks and resets
------------------
+* The outline is fixed at RTL freeze: die 267.203 x 168.502 um (45,024.2 um2), core 263.142 x
+  164.160 um. The derivation is in the specification, Floorplan.
+* Signals use M1 to M7. M8 and M9 carry the block's power mesh, and ``VDD`` and ``VSS`` are
+  pins on M9.
+* East and west pins are on M4, north and south pins on M5. ``clk`` and ``rst_n`` sit at the
+  west end of the south edge (x = 11.856 um and 11.952 um in the abstract), where the encoder
+  core's clock spine should end. ``cfg_clk`` and ``cfg_rst_n`` are near x = 157 um on the same
+  edge.
 
-* ``clk`` (889 ps) enters at the south-west corner, next to ``rst_n``. The encoder core's clock
-  spine should end there. ``cfg_clk`` (4.0 ns) is asynchronous to it.
-* Both clocks must run during either reset. ``rst_n`` must stay low for at least 104 ``clk``
-  cycles, ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles.
-* The reference cache must answer every request within 96 ``clk`` cycles, so that no beat of a
-  request made before ``rst_n`` arrives after it.
+Pins and budgets
+----------------
+
+Every budget is the delay allowed outside the block, counted from the mean clock arrival at the
+block's port registers on the clock named. The encoder core must therefore clock its own
+registers that face ``mre`` at that arrival (see Clock insertion delay below). Each port's width
+and use are in the interface notes, Streams.
+
+======= ============================================= ====== ========= ==========
+edge    ports                                         dir    budget    clock
+======= ============================================= ====== ========= ==========
+west    ``vec_valid``, ``vec_data``, ``luma_valid``,  in     400 ps    ``clk``
+        ``luma_data``, ``col_valid``, ``col_data``
+west    ``vec_ready``, ``luma_ready``, ``col_ready``  out    400 ps    ``clk``
+north   ``ref_req_ready``, ``ref_rsp_valid``,         in     320 ps    ``clk``
+        ``ref_rsp_data``
+north   ``ref_req_valid``, ``ref_req_data``           out    355 ps    ``clk``
+east    ``dec_ready``                                 in     355 ps    ``clk``
+east    ``dec_valid``, ``dec_data``                   out    355 ps    ``clk``
+east    ``fld_ready``                                 in     445 ps    ``clk``
+east    ``fld_valid``, ``fld_data``                   out    445 ps    ``clk``
+south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,        in     2.0 ns    ``cfg_clk``
+        ``cfg_wdata``
+south   ``cfg_ack``, ``cfg_rdata``                    out    2.0 ns    ``cfg_clk``
+south   ``scan_in[14:0]``, ``scan_out[14:0]``         in/out 40%       ``clk``
+south   ``scan_in[15]``, ``scan_out[15]``             in/out 40%       ``cfg_clk``
+======= ============================================= ====== ========= ==========
+
+* The minimum delay outside is 0 for every port.
+* Scan ports get 40% of their clock's period, 4.0 ns of the 10 ns shift clock. ``scan_en`` and
+  ``scan_mode`` are static in every mode. They must be 0 in functional operation and change
+  only between the functional clock and the shift clock.
+* ``rst_n`` and ``cfg_rst_n`` are asynchronous and enter only their synchronizers, so they have
+  no budget beyond one core period and no hold requirement.
+* The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
+  with 5 fF.
+
+Clock insertion delay
+---------------------
+
+``clk`` (889 ps) and ``cfg_clk`` (4.0 ns) are asynchronous. The encoder core's tree must
+deliver its clock to the registers that face ``mre`` at the block's mean register arrival, since
+the budgets count from it. The timing models give each clock pin's earliest and latest
+register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+====================================== ======================== ========================
+figure                                 SS                       FF
+====================================== ======================== ========================
+``clk`` mean arrival at the port       *final run*              *final run*
+registers
+``clk`` earliest and latest sink       *final run*              *final run*
+``cfg_clk`` mean arrival               *final run*              *final run*
+====================================== ======================== ========================
+
+For reference, run ``base`` measured 265.3 ps to 351.0 ps over every ``clk`` sink at SS with
+extracted parasitics (``make clock_tree``, which counts the SRAM clock pins too), against the
+specification's 350 ps and 80 ps of skew. The timing models of the test load below (run
+``base`` after the threshold-voltage ECO) gave 228.8 ps to 321.3 ps at SS and 162.3 ps to
+235.5 ps at FF for ``clk``.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each goes through a two-flop
+synchronizer in its own domain, and both clocks must run while either reset is low.
+
+============== ======================== ================================================
+reset          minimum length           notes
+============== ======================== ================================================
+``rst_n``      104 ``clk`` cycles       covers the reference cache's longest round trip
+                                        of 96 cycles and the synchronizer
+``cfg_rst_n``  8 ``cfg_clk`` cycles     ``clk`` must run as well
+============== ======================== ================================================
+
+At power-up the encoder core starts both clocks, holds both resets low for at least their
+minimum lengths and releases them. Each reset's effect starts at the second edge of its own
+clock after the pin falls and ends at the second edge after it rises. The first access may come
+in the first cycle after that. Software then writes the five staging registers and commits, and
+the senders start the picture's streams from the beginning.
+
+Either reset may also be asserted alone while the other domain runs. What each does to the
+other domain's requests is in the interface notes, Resets and Where requests meet. The
+reference cache must answer every request within 96 ``clk`` cycles, so that no beat of a
+request made before ``rst_n`` arrives after it.
+
+Registers and pictures
+----------------------
+
+The register port is a four-phase handshake on ``cfg_clk``, and its map is in the interface
+notes, Register port. Software writes the five staging registers and commits. A picture starts
+as soon as its parameter set holds it, and software may load the next picture while the current
+one runs. A third commit waits, with ``STATUS[0]`` set, until the first picture has left the
+engine.
 
 Streams
 -------
@@ -34,18 +127,155 @@ Streams
 * The collocated stream carries 20 records per CTU, the last four from the CTU to the right.
 * The reference return has no ready. The engine never has more than 64 beats outstanding.
 
-Pictures
---------
+Power
+-----
 
-Software writes the five staging registers and commits. A picture starts as soon as its set
-holds it, and software may load the next picture while the current one runs. A third commit
-waits, with ``STATUS[0]`` set, until the first picture has left the engine.
+================================================ ========================== =====================
+figure                                           final run                  run ``base``
+================================================ ========================== =====================
+power on the sustained workload, TT              *final run*                75.8 mW (macros
+                                                                            35.1 mW, clock
+                                                                            17.6 mW)
+static IR drop, VDD and VSS                      *final run*                1.53%, 1.35%
+standard-cell leakage at TT before recovery      *final run*                1.19 mW with the
+                                                                            macros
+standard-cell leakage at TT after recovery       *final run*                not run
+SRAM macros' leakage at TT                       *final run*                not measured apart
+================================================ ========================== =====================
 
-Physical
---------
+* Power is taken from the bench's sustained workload, with its activity, at TT.
+* The drop is the block's own, fed at its M9 pins, against the specification's 2% per rail.
+  The encoder core's grid adds its own drop to it, so the block's figure is its share of the
+  budget and the rest is left to the levels above.
+* Leakage before and after recovery comes from the same tool, activity and parasitics, by Vt
+  class, with the macros apart.
 
-* Outline fixed at RTL freeze: die 267.203 x 168.502 um (45,024.2 um2), core 263.142 x
-  164.160 um; the derivation is in the specification, Floorplan.
-* Pins: ``vec_``, ``luma_``, ``col_`` west; ``ref_`` north; ``dec_``, ``fld_`` east;
-  ``cfg_`` and ``scan_`` south.
-* Signals use M1 to M7. M8 and M9 carry the block's power mesh, with pins on M9.
+Estimates from typical-only SRAM models
+---------------------------------------
+
+The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_64x256``) have one Liberty
+view each, at 0.7 V and 25 C (typical). Every corner times them with that view and a 10%
+derate either way. The following figures rest on it and are estimates:
+
+* the macros' share of power and leakage, and so the total power and the IR drop
+* setup and hold of paths into and out of the SRAMs at SS and FF, inside the block
+
+The port arcs of the timing models do not pass through an SRAM, because every port goes to or
+comes from a register at the block edge (the ready inputs steer an output register). The SRAM
+clock pins are sinks of the tree, so the insertion delay counts their wires but no SRAM arc.
+
+Hand-off views
+--------------
+
+``make views`` builds the set in ``build/views/`` from the ECO variant, after ``make eco``.
+``make views-write ECO_VARIANT=name`` writes it from any finished variant without rebuilding
+the flow.
+
+====================== ================================================ ==========================
+file                   contents                                         written by
+====================== ================================================ ==========================
+``mre.gds``            layout                                           the ECO variant's GDS
+``mre.lef``            abstract                                         ``write_abstract_lef``
+``mre_ss.lib``         timing model at SS (0.63 V, 100 C)               ``write_timing_model``
+``mre_ff.lib``         timing model at FF                               ``write_timing_model``
+``mre.v``              final netlist                                    the ECO variant
+``mre.spef``           extracted parasitics                             the ECO variant
+``mre_func.sdc``,      constraints of each mode, resolved               ``write_views_sdc.tcl``
+``mre_capture.sdc``,
+``mre_shift.sdc``
+====================== ================================================ ==========================
+
+* The timing models describe the functional mode (``scan_en`` and ``scan_mode`` at 0). Capture
+  and shift are given only as SDC, for timing the netlist with its SPEF.
+* Each model is written in a session with one corner loaded, because with both loaded the fast
+  model takes the slow corner's clock-to-output delays.
+* The models are written without the block's input driving cells. ``write_timing_model`` would
+  otherwise count the clock port's driver into every arc, and the encoder core's own clock
+  driver would count it again. On the test database, a model written from the flow's SDC (which
+  drives every input, clocks included) gave the ``clk`` pin 8 to 9 ps more insertion delay,
+  ``cfg_clk`` 27 ps more, and clock-to-output arcs 9 to 28 ps longer. That SDC also leaves
+  ``scan_en`` free, so part of the difference is the mode.
+* Setup and hold arcs of the inputs are scalars, and output arcs are tables over the load from
+  1.44 fF to 92.16 fF. ``VDD`` and ``VSS`` appear in the models as input pins without arcs.
+* The SDC files source nothing. They are ``write_sdc`` output of each mode's constraints read
+  on the routed database with its SPEF at SS and FF together, so every budget is a number and
+  names its reference register by pin (``-reference_pin``). The block's sign-off reads each
+  corner in a session of its own and may choose a different reference register at FF, within
+  the spread of the port registers' arrivals.
+* ``make views-sdc-check`` reads each SDC into a fresh ``sta`` session with only the netlist and
+  the SS libraries, and fails on any warning from the read or from ``check_setup``. In shift
+  mode the unconstrained-endpoint class is left out: OpenSTA passes no clock through a clock
+  gate whose test enable is held at 1, so the chain steps after gated registers read as
+  unconstrained there.
+
+Test load of the views
+----------------------
+
+``make integration-load`` reads the views once, as the encoder core would. This record is of a
+test load on views written from run ``base``'s database after the threshold-voltage ECO
+(variant ``ecot3``, ``runs/eco1.rst``) by ``make views-write ECO_VARIANT=ecot3``. These are not
+the release views, and ``ecot3`` has had no sign-off run.
+
+Each corner is a session of its own (``scripts/integration_load.tcl``). It reads the ASAP7
+technology LEF, ``mre.lef`` and ``mre_ss.lib`` (then ``mre_ff.lib``), and writes a top netlist
+that instantiates ``mre`` as ``u_mre`` with each of its 34 ports tied to a top port
+(``build/integration/mre_top.v``, from the abstract's 902 signal pins, which match the model's).
+``u_mre`` is placed FIRM at (20, 20) um in a die with 20 um around it. ``clk`` (889 ps) and
+``cfg_clk`` (4.0 ns) are created on the top ports with 27 ps setup and 8 ps hold uncertainty.
+The logic outside is clocked by virtual clocks whose latency is the midpoint of the model's
+insertion delay, as a top balanced to the block would be, and the budgets of the table above
+are set against them. There are no top wires, so every port is timed at the block's pin.
+
+================ ======================== ========================
+clock pin        SS (earliest, latest)    FF (earliest, latest)
+================ ======================== ========================
+``clk``          228.8 ps, 321.3 ps       162.3 ps, 235.5 ps
+``cfg_clk``      61.1 ps, 96.8 ps         42.4 ps, 65.1 ps
+================ ======================== ========================
+
+Worst slack by port group (ps):
+
+================ ======= ======= ======= ======= ================================
+group            setup   hold    setup   hold    worst hold at
+                 SS      SS      FF      FF
+================ ======= ======= ======= ======= ================================
+west in          106.5   61.6    262.0   37.4    ``vec_valid``
+west out         101.4   226.4   236.6   123.1   ``col_ready``
+north in         214.4   79.3    344.3   43.8    ``ref_rsp_data``
+north out        232.1   89.5    346.3   34.5    ``ref_req_data``
+decision in      140.7   70.5    302.8   43.4    ``dec_ready``
+decision out     198.7   79.5    336.9   29.1    ``dec_data[1]``
+field in         74.6    94.3    219.5   52.4    ``fld_ready``
+field out        168.3   88.4    277.3   33.9    ``fld_data[42]``
+register in      1872.1  35.1    1921.6  10.0    ``cfg_wdata[24]``
+register out     1764.2  106.4   1866.1  54.7    ``cfg_rdata[30]``
+scan in, clk     322.8   -6.9    381.5   -3.5    ``scan_in[9]``
+scan out, clk    137.6   156.2   248.8   78.6    ``scan_out[0]``
+scan, cfg_clk    2310.9  11.5    2323.9  16.9    ``scan_in[15]``
+resets           816.4           843.6
+================ ======= ======= ======= ======= ================================
+
+The tightest setup is ``fld_ready`` at SS (74.6 ps), the tightest hold ``cfg_wdata`` at FF
+(10.0 ps). ``scan_in[9]`` misses hold by 6.9 ps at SS and 3.5 ps at FF, which is the scan input
+hold miss of run ``base`` (``signoff/pending``). The flow now gives every scan input a port
+buffer after the chain reorder, which that database predates. In the load the block's clock pin
+arrives at 0 ps and the model's arcs carry the insertion delay, as the example path shows
+(SS)::
+
+    Startpoint: ref_rsp_data[208] (input port clocked by clk_outside)
+    Endpoint: u_mre (rising edge-triggered flip-flop clocked by clk)
+     275.08  275.08   clock network delay (ideal)
+     320.00  595.08 v input external delay
+       0.00  889.00 ^ u_mre/clk (mre)
+     -27.00  862.00   clock uncertainty
+     116.65  978.65   library setup time
+             383.57   slack (MET)
+
+The hold figures depend on the latency chosen for the outside registers. A port register that
+the block clocks later than the midpoint has that much less hold margin than shown. The load was
+not compared with the block's own sign-off on the same database, which was not run.
+
+The load fails with a non-zero exit on a missing view and on a port group with no path to time.
+Both were seen once: without ``mre_ff.lib`` it stopped with ``integration_load: FAIL,
+.../mre_ff.lib is missing or empty``, and with the arcs of ``fld_ready`` taken out of a copy of
+``mre_ss.lib`` with ``integration_load: FAIL, no input path to time in group field_in``.

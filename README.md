@@ -65,7 +65,7 @@ the own checks on the same database (`make final-checks`), described in `runs/ba
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
 | `scripts/` | the project's own checks and the layout pictures |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface notes, design review |
+| `doc/` | specification, interface notes, integration notes, design review |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -86,7 +86,8 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow, stage by stage, into `build/flow/` (`FLOW_VARIANT` names a run, `NUM_CORES` the threads); a stage runs again when the content of its inputs changes (`scripts/stage_stamps.py`) |
 | `make signoff` | the level from a clean checkout to GDS, the whole `signoff run`, and the own checks on the final database |
 | `make final-checks` | the own checks on the final database: four-state reset simulation, floorplan and scan targets, utilization, scan shift through every chain, Vt mix, clock insertion delay and skew |
-| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, SDC by mode |
+| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write ECO_VARIANT=name` writes them from a finished variant |
+| `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
 | `make eco` | the repair after routing in a variant of its own (`flow/eco.tcl`); its detailed route still stops with DRT-1231, so no run uses it |
 | `make picture` | the run record's picture from the GDS |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
