@@ -109,10 +109,7 @@ if {[$instance getPlacementStatus] ne "FIRM"} {
 # CLOCKS
 create_clock -name clk -period 889 [get_ports clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
-set_clock_groups -asynchronous -group clk -group cfg_clk
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # CLOCK-PIN LATENCY
@@ -127,6 +124,10 @@ proc tree_path {lib pin type} {
     fail "$lib has no pin $pin"
   }
   set rest [string range $text $start end]
+  set next [regexp -indices -start 1 -inline {\n    (pin|bus)\(} $rest]
+  if {[llength $next]} {
+    set rest [string range $rest 0 [lindex $next 0 0]]
+  }
   if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $rest -> value]} {
     fail "$lib gives no $type for $pin"
   }
