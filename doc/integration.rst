@@ -26,9 +26,10 @@ Pins and budgets
 ----------------
 
 Every budget is the delay allowed outside the block, counted from the mean clock arrival at the
-block's port registers on the clock named. The encoder core must therefore clock its own
-registers that face ``mre`` at that arrival (see Clock insertion delay below). Each port's width
-and use are in the interface notes, Streams.
+block's registers on the clock named. The port registers are balanced to that mean within
+44 ps. The encoder core must therefore clock its own registers that face ``mre`` at that
+arrival (see Clock insertion delay below). Each port's width and use are in the interface
+notes, Streams.
 
 ======= ============================================= ====== ========= ==========
 edge    ports                                         dir    budget    clock
@@ -48,6 +49,7 @@ south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,        in     2.0 ns    ``cfg_clk
 south   ``cfg_ack``, ``cfg_rdata``                    out    2.0 ns    ``cfg_clk``
 south   ``scan_in[14:0]``, ``scan_out[14:0]``         in/out 40%       ``clk``
 south   ``scan_in[15]``, ``scan_out[15]``             in/out 40%       ``cfg_clk``
+south   ``scan_en``, ``scan_mode``                    in     40%       both
 ======= ============================================= ====== ========= ==========
 
 * The minimum delay outside is 0 for every port.
@@ -70,10 +72,9 @@ register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 ====================================== ======================== ========================
 figure                                 SS                       FF
 ====================================== ======================== ========================
-``clk`` mean arrival at the port       *final run*              *final run*
-registers
+``clk`` mean register arrival          *final run*              *final run*
 ``clk`` earliest and latest sink       *final run*              *final run*
-``cfg_clk`` mean arrival               *final run*              *final run*
+``cfg_clk`` mean register arrival      *final run*              *final run*
 ====================================== ======================== ========================
 
 For reference, run ``base`` measured 265.3 ps to 351.0 ps over every ``clk`` sink at SS with
