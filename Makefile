@@ -76,6 +76,74 @@ eco: finish
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
+# LEAKAGE RECOVERY
+# Cells are swapped to RVT by slack on a copy of the closed database, in a variant of its own
+# (eco/leakage.tcl): the ECO variant's final database once it exists, else the variant's. The swap
+# keeps every footprint, so the final report and the GDS are made again from unchanged wires. Each
+# mode's SDC is first written at SS and at FF with its port budgets resolved (eco/mode_sdc.tcl),
+# because the budgets' helper serves one mode a session.
+LEAKAGE_VARIANT = $(FLOW_VARIANT)_leakage
+LEAKAGE_START ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(RESULTS))
+LEAKAGE_RESULTS = build/flow/results/asap7/mre/$(LEAKAGE_VARIANT)
+LEAKAGE_REPORTS = build/flow/reports/asap7/mre/$(LEAKAGE_VARIANT)
+LEAKAGE_MODES = $(LEAKAGE_RESULTS)/modes
+MODE_CORNERS = func_ss func_ff capture_ss capture_ff shift_ss shift_ff
+ORFS_LEAKAGE = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	FLOW_VARIANT=$(LEAKAGE_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+LEAKAGE_ABS = $(CURDIR)/$(LEAKAGE_RESULTS)
+LEAKAGE_REPORTS_ABS = $(CURDIR)/$(LEAKAGE_REPORTS)
+
+.PHONY: leakage leakage-report leakage-checks signoff-leakage-run
+leakage:
+	mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_MODES)
+	cp $(LEAKAGE_START)/1_2_yosys.v $(LEAKAGE_RESULTS)/1_2_yosys.v
+	cp $(LEAKAGE_START)/6_final.odb $(LEAKAGE_RESULTS)/6_0_start.odb
+	cp $(LEAKAGE_START)/6_final.sdc $(LEAKAGE_RESULTS)/6_0_start.sdc
+	cp $(LEAKAGE_START)/6_final.spef $(LEAKAGE_RESULTS)/6_0_start.spef
+	rm -f $(LEAKAGE_MODES)/*.sdc
+	$(MAKE) -j 3 $(foreach mode,$(MODE_CORNERS),$(LEAKAGE_MODES)/$(mode).sdc)
+	MRE_DB=$(LEAKAGE_ABS)/6_0_start.odb MRE_SPEF=$(LEAKAGE_ABS)/6_0_start.spef \
+	MRE_MODE_SDCS=$(CURDIR)/$(LEAKAGE_MODES) MRE_LEAKAGE_DB=$(LEAKAGE_ABS)/6_1_fill.odb \
+	MRE_LEAKAGE_REPORT=$(LEAKAGE_REPORTS_ABS)/leakage_swap.rpt \
+	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/leakage.tcl RUN_LOG_NAME_STEM=6_0_leakage
+	cp $(LEAKAGE_RESULTS)/6_0_start.sdc $(LEAKAGE_RESULTS)/6_1_fill.sdc
+	cp $(LEAKAGE_RESULTS)/6_0_start.sdc $(LEAKAGE_RESULTS)/5_route.sdc
+	$(ORFS_LEAKAGE) do-6_final.sdc do-6_report do-gds
+	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_0_start.spef > $(LEAKAGE_RESULTS)/start.spef.body
+	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_final.spef > $(LEAKAGE_RESULTS)/final.spef.body
+	cmp $(LEAKAGE_RESULTS)/start.spef.body $(LEAKAGE_RESULTS)/final.spef.body
+	rm -f $(LEAKAGE_RESULTS)/start.spef.body $(LEAKAGE_RESULTS)/final.spef.body
+	$(MAKE) leakage-report
+
+$(LEAKAGE_MODES)/%.sdc:
+	MRE_DB=$(LEAKAGE_ABS)/6_0_start.odb MRE_SPEF=$(LEAKAGE_ABS)/6_0_start.spef \
+	MRE_MODE=$(word 1,$(subst _, ,$*)) MRE_CORNER=$(word 2,$(subst _, ,$*)) MRE_MODE_SDC=$(CURDIR)/$@ \
+	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/mode_sdc.tcl RUN_LOG_NAME_STEM=6_0_mode_$*
+
+# Leakage at TT before and after, each database in a session of its own.
+leakage-report:
+	MRE_DB=$(LEAKAGE_ABS)/6_0_start.odb MRE_SPEF=$(LEAKAGE_ABS)/6_0_start.spef \
+	MRE_MODE_SDCS=$(CURDIR)/$(LEAKAGE_MODES) MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_before.tsv \
+	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage_before
+	MRE_DB=$(LEAKAGE_ABS)/6_final.odb MRE_SPEF=$(LEAKAGE_ABS)/6_final.spef \
+	MRE_MODE_SDCS=$(CURDIR)/$(LEAKAGE_MODES) MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_after.tsv \
+	MRE_LEAKAGE_BEFORE=$(LEAKAGE_REPORTS_ABS)/leakage_before.tsv MRE_LEAKAGE_TABLE=$(LEAKAGE_REPORTS_ABS)/leakage.rpt \
+	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage_after
+	cat $(LEAKAGE_REPORTS)/leakage.rpt
+
+# The own checks that the recovery can move: the Vt mix, now with the RVT floor, and the clock tree.
+leakage-checks:
+	$(MAKE) -k vt_mix clock_tree FLOW_VARIANT=$(LEAKAGE_VARIANT) RVT_ENFORCE=1 \
+		VT_DB=$(LEAKAGE_RESULTS)/6_final.odb CLOCK_DB=$(LEAKAGE_RESULTS)/6_final.odb \
+		CLOCK_SPEF=$(LEAKAGE_RESULTS)/6_final.spef
+
+signoff-leakage-run:
+	signoff run signoff/mre_leakage.toml -D variant=$(LEAKAGE_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre_leakage
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the
 # constraints by mode. Each timing model is written in a session of its own: with both corners

@@ -104,3 +104,14 @@ export MRE_ECO_HOLD_MARGIN = 3
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MRE_FLOW)/final_layers.tcl
+
+# LEAKAGE RECOVERY
+# The Vt swap on the closed database (eco/leakage.tcl) keeps 5 ps of setup and 3 ps of hold in hand
+# in every mode at SS and FF, and stops at 36% RVT, one point over the specification's 35%, so that
+# a later ECO's added cells do not take the share under it. Registers keep their Vt: their clock
+# pins' load would move the tree.
+export MRE_LEAKAGE_SETUP_MARGIN = 5
+export MRE_LEAKAGE_HOLD_MARGIN = 3
+export MRE_LEAKAGE_RVT_GOAL = 36
+export MRE_LEAKAGE_REGISTERS = 0
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
