@@ -41,7 +41,7 @@ set repair_paths 20
 set held_paths 50
 set modes {func capture shift}
 
-# LIBRARIES, DATABASE, PARASITICS
+# LIBRARIES AND DATABASE
 if {[info exists ::env(PLATFORM_DIR)]} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 }
@@ -49,22 +49,24 @@ foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
   read_liberty $lib
 }
 read_db $::env(MRE_DB)
-read_spef -name routed $::env(MRE_SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# MODES AND CORNERS
+# MODES, CORNERS AND PARASITICS
 # Each mode at each corner is a mode of its own here, with the port budgets resolved at that corner.
+# The parasitics are read after the SDCs, because a port load set later is timed wrongly until they
+# are read again.
 set scenes {}
 foreach mode $modes {
   foreach corner {ss ff} {
-    set scene ${mode}_$corner
-    set_mode $scene
-    define_scene $scene -mode $scene -liberty $::env([dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} $corner]) \
-      -spef routed
-    read_sdc -mode $scene [file join $::env(MRE_MODE_SDCS) $scene.sdc]
-    lappend scenes $scene
+    read_sdc -mode ${mode}_$corner [file join $::env(MRE_MODE_SDCS) ${mode}_$corner.sdc]
+    lappend scenes ${mode}_$corner
   }
+}
+read_spef -name routed $::env(MRE_SPEF)
+foreach scene $scenes {
+  set libraries [dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} [lindex [split $scene _] 1]]
+  define_scene $scene -mode $scene -liberty $::env($libraries) -spef routed
 }
 
 set report [open $::env(MRE_LEAKAGE_REPORT) w]
@@ -227,34 +229,65 @@ foreach mode $scenes {
   }
 }
 
-proc path_instances {pin side loads count} {
+proc path_instances {pin side count} {
   set names [dict create]
   foreach end [find_timing_paths -to [sta::find_pin $pin] -path_delay $side -group_path_count $count \
                  -endpoint_path_count $count -unique_paths_to_endpoint] {
     foreach path_pin [[$end path] pins] {
       if {[$path_pin is_top_level_port]} continue
-      set db_inst [sta::sta_to_db_inst [$path_pin instance]]
-      dict set names [$db_inst getName] 1
-      if {$loads} {
-        set net [[sta::sta_to_db_pin $path_pin] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-          dict set names [[$iterm getInst] getName] 1
-        }
-      }
+      dict set names [[sta::sta_to_db_inst [$path_pin instance]] getName] 1
     }
   }
   return [dict keys $names]
 }
 
+# The cells that load the outputs of the named cells, and those that drive their inputs up to the
+# given depth. A slower side input raises the slew that a gate passes on along the path, since the
+# timer keeps the worst slew of all its input arcs.
+proc around {names depth} {
+  set found [dict create]
+  set level {}
+  foreach name $names {
+    dict set found $name 1
+    set inst [$::block findInst $name]
+    lappend level $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+      foreach load [$net getITerms] {
+        dict set found [[$load getInst] getName] 1
+      }
+    }
+  }
+  for {set step 0} {$step < $depth} {incr step} {
+    set next {}
+    foreach inst $level {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set other [$driver getInst]
+          if {![dict exists $found [$other getName]]} {
+            dict set found [$other getName] 1
+            lappend next $other
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return [dict keys $found]
+}
+
 set held [dict create]
 foreach pin [dict keys $start_setup] {
-  foreach name [path_instances $pin max 1 $held_paths] {
+  foreach name [around [path_instances $pin max $held_paths] 2] {
     dict set held $name 1
   }
 }
 foreach pin [dict keys $start_hold] {
-  foreach name [path_instances $pin min 1 $held_paths] {
+  foreach name [around [path_instances $pin min $held_paths] 2] {
     dict set held $name 1
   }
 }
@@ -403,26 +436,31 @@ foreach step $steps {
     dict set in_batch $name 1
   }
 
-  # Cells of the batch on each new miss go back to their own Vt and stay there.
+  # Cells of the batch on each new miss go back to their own Vt and stay there: those on its worst
+# paths, else those around the paths.
   set reverted 0
   set clean 0
   for {set round 0} {$round < $repair_rounds} {incr round} {
     set back [dict create]
     set found [misses]
+    if {[info exists ::env(MRE_LEAKAGE_DEBUG)]} {
+      foreach miss $found {
+        report_checks -to [sta::find_pin [lindex $miss 1]] -path_delay [lindex $miss 0] -format full_clock_expanded \
+          -fields {slew cap input_pin} -digits 3 -group_path_count 1 >> $::env(MRE_LEAKAGE_DEBUG)
+      }
+    }
     foreach miss $found {
       lassign $miss side pin
-      set on_path {}
-      foreach name [path_instances $pin $side 0 $repair_paths] {
-        if {[dict exists $in_batch $name]} {
-          lappend on_path $name
-        }
-      }
-      if {[llength $on_path] == 0} {
-        foreach name [path_instances $pin $side 1 $repair_paths] {
+      set path [path_instances $pin $side $repair_paths]
+      foreach depth {-1 1 3} {
+        set near [expr {$depth < 0 ? $path : [around $path $depth]}]
+        set on_path {}
+        foreach name $near {
           if {[dict exists $in_batch $name]} {
             lappend on_path $name
           }
         }
+        if {[llength $on_path] > 0} break
       }
       foreach name $on_path {
         dict set back $name 1

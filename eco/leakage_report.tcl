@@ -20,10 +20,9 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(MRE_DB)
-read_spef -name routed $::env(MRE_SPEF)
-set_mode func
-define_scene typical -mode func -liberty $::env(TYPICAL_LIB_FILES) -spef routed
 read_sdc -mode func [file join $::env(MRE_MODE_SDCS) func_ss.sdc]
+read_spef -name routed $::env(MRE_SPEF)
+define_scene typical -mode func -liberty $::env(TYPICAL_LIB_FILES) -spef routed
 
 # ACTIVITY
 # No workload: every input toggles at 0.1 of the clock with a duty of 0.5 (OpenSTA's default, set

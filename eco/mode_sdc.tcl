@@ -22,8 +22,25 @@ set ::clock_tree_built 1
 read_sdc [file join $::env(MRE_CONSTRAINTS) $::env(MRE_MODE).sdc]
 set_propagated_clock [all_clocks]
 
+# The port loads came after the parasitics, so these are read again before timing.
+read_spef $::env(MRE_SPEF)
 report_worst_slack -max
 report_worst_slack -min
+
+# A driving cell is written without its library, which another session with several corners could
+# then take from the wrong one: each gets this corner's library named.
 file mkdir [file dirname $::env(MRE_MODE_SDC)]
-write_sdc $::env(MRE_MODE_SDC)
+write_sdc $::env(MRE_MODE_SDC).raw
+set raw [open $::env(MRE_MODE_SDC).raw]
+set sdc [open $::env(MRE_MODE_SDC) w]
+while {[gets $raw line] >= 0} {
+  if {[regexp {^set_driving_cell -lib_cell (\S+) } $line -> cell]} {
+    set library [get_name [[lindex [get_lib_cells */$cell] 0] liberty_library]]
+    set line "set_driving_cell -library $library [string range $line 17 end]"
+  }
+  puts $sdc $line
+}
+close $raw
+close $sdc
+file delete $::env(MRE_MODE_SDC).raw
 puts "mode_sdc: $::env(MRE_MODE) at $::env(MRE_CORNER) written to $::env(MRE_MODE_SDC)"
