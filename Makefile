@@ -79,7 +79,8 @@ eco: finish
 # LEAKAGE RECOVERY
 # Cells are swapped to RVT by slack on a copy of the closed database, in a variant of its own
 # (eco/leakage.tcl): the ECO variant's final database once it exists, else the variant's. The swap
-# keeps every footprint, so the final report and the GDS are made again from unchanged wires. Each
+# keeps every footprint, so the final report and the GDS are made again from unchanged wires, and the
+# extraction there must equal the start's but for the cells' names. Each
 # mode's SDC is first written at SS and at FF with its port budgets resolved (eco/mode_sdc.tcl),
 # because the budgets' helper serves one mode a session.
 LEAKAGE_VARIANT = $(FLOW_VARIANT)_leakage
@@ -100,6 +101,7 @@ LEAKAGE_REPORTS_ABS = $(CURDIR)/$(LEAKAGE_REPORTS)
 .PHONY: leakage leakage-report leakage-checks signoff-leakage-run
 leakage:
 	mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_MODES)
+	rm -f $(LEAKAGE_RESULTS)/6_* $(LEAKAGE_RESULTS)/5_route.sdc $(LEAKAGE_REPORTS)/leakage*
 	cp $(LEAKAGE_START)/1_2_yosys.v $(LEAKAGE_RESULTS)/1_2_yosys.v
 	cp $(LEAKAGE_START)/6_final.odb $(LEAKAGE_RESULTS)/6_0_start.odb
 	cp $(LEAKAGE_START)/6_final.sdc $(LEAKAGE_RESULTS)/6_0_start.sdc
@@ -113,8 +115,8 @@ leakage:
 	cp $(LEAKAGE_RESULTS)/6_0_start.sdc $(LEAKAGE_RESULTS)/6_1_fill.sdc
 	cp $(LEAKAGE_RESULTS)/6_0_start.sdc $(LEAKAGE_RESULTS)/5_route.sdc
 	$(ORFS_LEAKAGE) do-6_final.sdc do-6_report do-gds
-	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_0_start.spef > $(LEAKAGE_RESULTS)/start.spef.body
-	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_final.spef > $(LEAKAGE_RESULTS)/final.spef.body
+	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_0_start.spef | sed -E 's/_ASAP7_75t_(R|L|SL)$$//' > $(LEAKAGE_RESULTS)/start.spef.body
+	grep -v '^\*DATE' $(LEAKAGE_RESULTS)/6_final.spef | sed -E 's/_ASAP7_75t_(R|L|SL)$$//' > $(LEAKAGE_RESULTS)/final.spef.body
 	cmp $(LEAKAGE_RESULTS)/start.spef.body $(LEAKAGE_RESULTS)/final.spef.body
 	rm -f $(LEAKAGE_RESULTS)/start.spef.body $(LEAKAGE_RESULTS)/final.spef.body
 	$(MAKE) leakage-report

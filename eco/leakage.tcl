@@ -55,7 +55,10 @@ set db [ord::get_db]
 # MODES, CORNERS AND PARASITICS
 # Each mode at each corner is a mode of its own here, with the port budgets resolved at that corner.
 # The parasitics are read after the SDCs, because a port load set later is timed wrongly until they
-# are read again.
+# are read again. Each corner reads them under its own name: shared, the fast corner's nets kept
+# the slow corner's pin loads. Note that in shift mode the timer takes a clock gate whose SE is held
+# at 1 to pass no edge, so the registers behind the gates go untimed there and their shift paths
+# are left to sign-off; a swap only slows data cells, which lengthens those paths' hold.
 set scenes {}
 foreach mode $modes {
   foreach corner {ss ff} {
@@ -63,10 +66,13 @@ foreach mode $modes {
     lappend scenes ${mode}_$corner
   }
 }
-read_spef -name routed $::env(MRE_SPEF)
+foreach corner {ss ff} {
+  read_spef -name routed_$corner $::env(MRE_SPEF)
+}
 foreach scene $scenes {
-  set libraries [dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} [lindex [split $scene _] 1]]
-  define_scene $scene -mode $scene -liberty $::env($libraries) -spef routed
+  set corner [lindex [split $scene _] 1]
+  set libraries [dict get {ss SLOW_LIB_FILES ff FAST_LIB_FILES} $corner]
+  define_scene $scene -mode $scene -liberty $::env($libraries) -spef routed_$corner
 }
 
 set report [open $::env(MRE_LEAKAGE_REPORT) w]
