@@ -129,10 +129,10 @@ $(LEAKAGE_MODES)/%.sdc:
 # Leakage at TT before and after, each database in a session of its own.
 leakage-report:
 	MRE_DB=$(LEAKAGE_ABS)/6_0_start.odb MRE_SPEF=$(LEAKAGE_ABS)/6_0_start.spef \
-	MRE_MODE_SDCS=$(CURDIR)/$(LEAKAGE_MODES) MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_before.tsv \
+	MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_before.tsv \
 	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage_before
 	MRE_DB=$(LEAKAGE_ABS)/6_final.odb MRE_SPEF=$(LEAKAGE_ABS)/6_final.spef \
-	MRE_MODE_SDCS=$(CURDIR)/$(LEAKAGE_MODES) MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_after.tsv \
+	MRE_LEAKAGE_TSV=$(LEAKAGE_REPORTS_ABS)/leakage_after.tsv \
 	MRE_LEAKAGE_BEFORE=$(LEAKAGE_REPORTS_ABS)/leakage_before.tsv MRE_LEAKAGE_TABLE=$(LEAKAGE_REPORTS_ABS)/leakage.rpt \
 	$(ORFS_LEAKAGE) run RUN_SCRIPT=$(CURDIR)/eco/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage_after
 	cat $(LEAKAGE_REPORTS)/leakage.rpt

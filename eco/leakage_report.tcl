@@ -1,12 +1,12 @@
 # Leakage at TT by Vt class, with fill, decap, taps and macros apart. The same script, libraries,
 # activity and mode reads the database before and after the swap, each in a session of its own.
 #
-#   MRE_DB, MRE_SPEF, MRE_MODE_SDCS   the database, its parasitics and the resolved func_ss.sdc
+#   MRE_DB, MRE_SPEF                  the database and its parasitics
 #   MRE_LEAKAGE_TSV                   the classes written
 #   MRE_LEAKAGE_BEFORE                optional: the classes of the start, to print both side by side
 #   MRE_LEAKAGE_TABLE                 with MRE_LEAKAGE_BEFORE, the table written
 
-foreach name {MRE_DB MRE_SPEF MRE_MODE_SDCS MRE_LEAKAGE_TSV TYPICAL_LIB_FILES} {
+foreach name {MRE_DB MRE_SPEF MRE_CONSTRAINTS MRE_LEAKAGE_TSV TYPICAL_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "leakage_report: FAIL, $name is not set"
     exit 1
@@ -20,9 +20,10 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(MRE_DB)
-read_sdc -mode func [file join $::env(MRE_MODE_SDCS) func_ss.sdc]
-read_spef -name routed $::env(MRE_SPEF)
-define_scene typical -mode func -liberty $::env(TYPICAL_LIB_FILES) -spef routed
+read_spef $::env(MRE_SPEF)
+set ::clock_tree_built 1
+read_sdc [file join $::env(MRE_CONSTRAINTS) func.sdc]
+set_propagated_clock [all_clocks]
 
 # ACTIVITY
 # No workload: every input toggles at 0.1 of the clock with a duty of 0.5 (OpenSTA's default, set
@@ -30,7 +31,7 @@ define_scene typical -mode func -liberty $::env(TYPICAL_LIB_FILES) -spef routed
 set_power_activity -input -activity 0.1 -duty 0.5
 
 # CLASSES
-set scene [sta::find_scene typical]
+set scene [sta::cmd_scene]
 set classes [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

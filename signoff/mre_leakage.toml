@@ -23,8 +23,17 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 reason = "leakage recovery swaps standard cells to their RVT twins on the closed database"
 
 # LEAKAGE
-# Leakage at TT on the workload, macros included, recorded for the comparison with the closed
-# level's own run. The Vt shares are the own check vt_mix (make leakage-checks).
+# A Vt swap adds no cell and reroutes no net. Leakage at TT on the workload, macros included, is
+# recorded for the comparison with the closed level's own run. The Vt shares are the own check
+# vt_mix (make leakage-checks).
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 [[goal]]
 figure = "leakage_recovered_mw"
