@@ -96,6 +96,17 @@ extracted figures are recorded separately once a routed database exists.
      - 121,695 placed
      - 26,278 (61%)
 
+   * - ``base_leakage``
+     - 998e3a0 (routed database of base)
+     - RVT swap, GDS
+     - -18.6 (extracted)
+     - -0.04
+     - -4.2 at SS
+     - 0
+     - not run
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -104,3 +115,4 @@ Records:
 * ``run5.rst``: ABC's delay mapping, placed setup met to within a picosecond
 * ``cts2.rst``: clock gates as leaf drivers, scan chains by clock leaf, trials on the gate groups
 * ``base.rst``: the first whole flow and sign-off run, with the RTL frozen at d72266c
+* ``leakage_trial.rst``: the RVT swap tried on ``base`` before closure, 36.0% RVT

@@ -39,7 +39,7 @@ d72266c, and the outline with it: die 267.203 x 168.502 um (45,024.2 um2).
 | control outputs after reset | never unknown | none unknown (four-state, gate level) | `base`, `make reset_x_sim` |
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | SLVT share | at most 25% | 4.4% | `base`, `make vt_mix` |
-| RVT share after recovery | at least 35% | not run (0.2% before recovery) | |
+| RVT share after recovery | at least 35% | 36.0% in a trial on `base`, which is not closed; standard-cell leakage at TT 263.5 to 238.2 uW | `base_leakage`, `runs/leakage_trial.rst` |
 
 Figures of `base` come from the whole sign-off run recorded in `runs/signoff.csv` and from
 the own checks on the same database (`make final-checks`), described in `runs/base.rst`.
@@ -79,6 +79,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make final-checks` | the own checks on the final database: four-state reset simulation, floorplan and scan targets, utilization, scan shift through every chain, Vt mix, clock insertion delay and skew |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, SDC by mode |
 | `make eco` | the repair after routing in a variant of its own (`flow/eco.tcl`); its detailed route still stops with DRT-1231, so no run uses it |
+| `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
 | `make picture` | the run record's picture from the GDS |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 
