@@ -1,15 +1,8 @@
-# LEAKAGE RECOVERY ON THE CLOSED DATABASE
-#
-# Standard cells are swapped to their RVT twins in batches, the cells with the most slack first,
-# and the design is timed again after each batch in every mode at SS and FF. A twin has the same
-# LEF size and pins, so no cell moves and no wire changes.
-#
-#   MRE_DB, MRE_SPEF       the closed database and its extracted parasitics
-#   MRE_MODE_SDCS          folder of each mode's SDC at each corner (func_ss.sdc and so on), with
-#                          resolved port budgets
-#   MRE_LEAKAGE_DB         the database written
-#   MRE_LEAKAGE_REPORT     the report, and beside it the swap list (.swaps.tsv)
-
+# INPUTS
+# MRE_DB and MRE_SPEF are the closed database and its extracted parasitics, MRE_MODE_SDCS the folder
+# of each mode's SDC at each corner (func_ss.sdc and so on). The swapped database goes to
+# MRE_LEAKAGE_DB, and the report to MRE_LEAKAGE_REPORT with the swap list beside it (.swaps.tsv).
+# Only masters change, between twins of one footprint, so no cell moves and no wire changes.
 foreach name {MRE_DB MRE_SPEF MRE_MODE_SDCS MRE_LEAKAGE_DB MRE_LEAKAGE_REPORT SLOW_LIB_FILES FAST_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "leakage: FAIL, $name is not set"

@@ -1,11 +1,7 @@
-# Leakage at TT by Vt class, with fill, decap, taps and macros apart. The same script, libraries,
-# activity and mode reads the database before and after the swap, each in a session of its own.
-#
-#   MRE_DB, MRE_SPEF                  the database and its parasitics
-#   MRE_LEAKAGE_TSV                   the classes written
-#   MRE_LEAKAGE_BEFORE                optional: the classes of the start, to print both side by side
-#   MRE_LEAKAGE_TABLE                 with MRE_LEAKAGE_BEFORE, the table written
-
+# INPUTS
+# MRE_DB and MRE_SPEF name the database and its parasitics, MRE_LEAKAGE_TSV the classes written.
+# With MRE_LEAKAGE_BEFORE, the classes of the start, both go side by side into MRE_LEAKAGE_TABLE.
+# Each database is read in a session of its own with the same libraries, mode and activity.
 foreach name {MRE_DB MRE_SPEF MRE_CONSTRAINTS MRE_LEAKAGE_TSV TYPICAL_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "leakage_report: FAIL, $name is not set"

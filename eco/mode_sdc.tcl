@@ -1,7 +1,7 @@
-# One mode's SDC at one corner, read on the routed database as sign-off reads it (a session for each
-# mode and corner) and written again with every port budget resolved against the registers' mean
-# clock arrival at that corner. The leakage session reads all six side by side, and the budgets'
-# own helper serves one mode a session.
+# INPUTS
+# One mode's SDC at one corner is read as sign-off reads it, a session for each, and written to
+# MRE_MODE_SDC with every port budget resolved against that corner's mean clock arrival. The
+# leakage session reads all six side by side, and the budgets' helper serves one mode a session.
 foreach name {MRE_DB MRE_SPEF MRE_MODE MRE_CORNER MRE_MODE_SDC MRE_CONSTRAINTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "mode_sdc: FAIL, $name is not set"
