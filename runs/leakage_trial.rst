@@ -63,6 +63,21 @@ shift SS   754.83            747.45            -4.00 (1)       -4.00 (1)
 shift FF   821.14            819.02            -4.41 (59)      -4.41 (59)
 ========== ================= ================= =============== ===============
 
+Sign-off's own ``slack`` check (``signoff run signoff/mre_leakage.toml --only slack``) on
+``base_leakage`` fails on exactly the misses of ``base``, and every hold figure equals base's:
+
+========== ============== ============== ============== ==============
+mode       setup SS (ps)  setup FF (ps)  hold SS (ps)   hold FF (ps)
+========== ============== ============== ============== ==============
+func       -18.64, -18.63 195.06, 195.07 -4.23, -4.23   -0.73, -0.73
+capture    -18.64, -18.63 195.06, 195.07 -4.23, -4.23   -0.73, -0.73
+shift      578.7, 505.7   726.9, 703.3   -4.23, -4.23   -0.73, -0.73
+========== ============== ============== ============== ==============
+
+(``base`` from ``runs/signoff.csv``, then ``base_leakage``.) Shift setup fell by 73 ps at SS on
+the register port's read-data paths (``u_cfg.hold_pu_count[19]`` to ``u_cfg.cfg_rdata[19]``, bound
+to one core period), which the swap times in func and capture, where they read the same 505.7 ps. The row ``mre-leakage:slack`` in ``signoff/pending`` carries these misses.
+
 The own checks on the recovered database: ``make vt_mix RVT_ENFORCE=1`` passes (36.0% RVT, 4.4%
 SLVT) and fails on the start as it should (``RVT is 0.2% of 121688 cells, below 35%``).
 ``make clock_tree`` reads 351.0 ps and 85.7 ps, the same as ``base``, since no tree cell changed.
@@ -91,9 +106,8 @@ What was not checked
   behind the gates are untimed there. Shift setup reads 754.8 ps here and 578.7 ps at sign-off, and
   shift hold at FF reads -4.41 ps here against -0.7 ps at sign-off, from another reference register
   for the scan port budgets. The swap only slows data cells, which lengthens those hold paths.
-* Sign-off's own ``slack`` check on ``base_leakage`` was started with
-  ``signoff run signoff/mre_leakage.toml --only slack``; its result is not part of this record.
-  DRC and LVS of the new GDS, the power and IR checks and the whole sign-off run were not run.
+* DRC and LVS of the new GDS, the power, IR and electrical checks and the whole sign-off run
+  on ``base_leakage`` were not run.
 * ``base`` is not the closed database. On the closed one the trial must be repeated, with its
   setup and hold met, and ``make signoff`` should then run ``make leakage`` after the closed level,
   followed by ``signoff-leakage-run`` and ``leakage-checks``.
