@@ -129,6 +129,17 @@ extracted figures are recorded separately once a routed database exists.
      - clean1's placement
      - skew 63.2 to 97.2 ps (placement estimate)
 
+   * - ``base_leakage``
+     - 998e3a0 (routed database of base)
+     - RVT swap, GDS
+     - -18.6 (extracted)
+     - -0.04
+     - -4.2 at SS
+     - 0
+     - not run
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -140,3 +151,5 @@ Records:
 * ``rtlfix.rst``: register names kept through synthesis for the rtl check
 * ``clean1.rst``: the committed flow from an empty build, stopped at global route
 * ``cts3.rst``: tree trials on the clean placement
+* ``eco1.rst``: the repair after routing, with a new route and by threshold voltage
+* ``leakage_trial.rst``: the RVT swap tried on ``base`` before closure, 36.0% RVT

@@ -48,7 +48,7 @@ made constant in the list builder (runs/rtlfix.rst), changes no function: die 26
 | control outputs after reset | never unknown | none unknown (four-state, gate level) | `base`, `make reset_x_sim` |
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | SLVT share | at most 25% | 4.4% | `base`, `make vt_mix` |
-| RVT share after recovery | at least 35% | not run (0.2% before recovery) | |
+| RVT share after recovery | at least 35% | 36.0% in a trial on `base`, which is not closed; standard-cell leakage at TT 263.5 to 238.2 uW | `base_leakage`, `runs/leakage_trial.rst` |
 
 Figures of `base` come from the whole sign-off run recorded in `runs/signoff.csv` and from
 the own checks on the same database (`make final-checks`), described in `runs/base.rst`.
@@ -89,6 +89,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write ECO_VARIANT=name` writes them from a finished variant |
 | `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
 | `make eco` | the repair after routing in a variant of its own (`flow/eco.tcl`); its detailed route still stops with DRT-1231, so no run uses it |
+| `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
 | `make picture` | the run record's picture from the GDS |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 
