@@ -488,15 +488,31 @@ Clock tree and timing plan
 five macros) lie north and east. The tree is built from a trunk on M6 and M7 with a
 non-default rule to a root near the sinks' centroid, and is balanced over flops and SRAM clock
 pins together: insertion delay at most 350 ps and skew at most 80 ps over every sink. Below the
-root the tree builder drives the ungated flops and the clock gates' copies; the SRAM clock pins
-are taken off before the tree is built and joined to the nearest leaf net after it, so that each
-SRAM is clocked with the flops around it. The port
-registers of all four edges are balanced as one group to the mean arrival, within 44 ps.
-``cfg_clk`` has a small tree near the south edge.
+root the tree builder drives the ungated flops and the clock gates' copies. After the tree is
+built:
+
+* the SRAM clock pins, taken off before, are each driven by a copy of the nearest leaf buffer from
+  that buffer's own input net, so that each SRAM is clocked with the flops around it and adds no
+  load to their leaf
+* a leaf whose registers come more than 30 ps after the mean of all registers takes its clock from
+  another leaf driver's input net nearby whose registers arrive nearer the mean
+* the ungated flops' tree is delayed at its root by a buffer while that narrows the spread
+  without raising the latest arrival, since the gated flops come one gate delay after the gates'
+  clock pins, which the tree builder balances with the ungated flops
+
+The port registers of all four edges are balanced as one group to the mean arrival, within
+44 ps. ``cfg_clk`` has a small tree near the south edge.
+
+``scan_en`` reaches about 20,500 SE pins (the scan flops and the gate copies). Its placement-time
+buffers are replaced by a tree by region: leaves of at most 24 pins within 30 um, then eight
+drivers to a buffer, up to one root behind the port's input buffer.
 
 The three tight path groups are handled in the RTL: the 256-bit reference return is registered
 at the north edge and again at the SAD operand, the scaler's products are split so that no
 stage holds more than one multiply or one adder of 20 bits or more, and the list builder
 registers every SRAM read before the bank mux and compares for pruning in the next stage. The
-flow maps to LVT and may use SLVT for repair up to 25% of cells. Leakage recovery later swaps
-cells to RVT on the closed database until RVT is at least 35%.
+flow maps to LVT and may use SLVT for repair up to 25% of cells. Setup repair after the tree and
+at global route keeps 20 ps in hand, because routed and extracted paths read up to 19 ps worse
+than at global route. The last misses after routing are mended by changing cells' threshold
+voltage only, which moves no cell and changes no wire. Leakage recovery later swaps cells to RVT
+on the closed database in the same way until RVT is at least 35%.
