@@ -100,7 +100,14 @@ ORFS_LEAKAGE = $(MAKE) -C $(FLOW_HOME) \
 LEAKAGE_ABS = $(CURDIR)/$(LEAKAGE_RESULTS)
 LEAKAGE_REPORTS_ABS = $(CURDIR)/$(LEAKAGE_REPORTS)
 
+LEAKAGE_DB = $(LEAKAGE_RESULTS)/6_final.odb
+
 .PHONY: leakage leakage-report leakage-checks signoff-leakage-run
+
+# The recovered database is remade when the closed database or the swap's scripts change.
+$(LEAKAGE_DB): $(ECO_RESULTS)/6_final.odb eco/leakage.tcl eco/mode_sdc.tcl eco/leakage_report.tcl
+	$(MAKE) leakage
+
 leakage:
 	mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_MODES)
 	rm -f $(LEAKAGE_RESULTS)/6_* $(LEAKAGE_RESULTS)/5_route.sdc $(LEAKAGE_REPORTS)/leakage*
@@ -146,15 +153,24 @@ leakage-checks:
 		CLOCK_SPEF=$(LEAKAGE_RESULTS)/6_final.spef
 
 signoff-leakage-run:
-	signoff run signoff/mre_leakage.toml -D variant=$(LEAKAGE_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/mre_leakage
+	signoff run signoff/mre_leakage.toml -D variant=$(LEAKAGE_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mre_leakage
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty timing models at SS and FF, netlist, extracted parasitics and the
-# constraints by mode, written from the ECO variant. Each mode's SDC is written out resolved
-# (scripts/write_views_sdc.tcl), so that it sources no file of this machine.
+# constraints by mode, written from the recovered database (the leakage variant). Each mode's SDC is
+# written out resolved (scripts/write_views_sdc.tcl), so that it sources no file of this machine.
+# VIEWS_FROM can name another finished variant, for example the ECO variant.
 VIEWS = build/views
 VIEW_MODES = func capture shift
-VIEWS_VARIANT = $(ECO_VARIANT)_views
+VIEWS_FROM ?= $(LEAKAGE_VARIANT)
+VIEWS_FROM_RESULTS = build/flow/results/asap7/mre/$(VIEWS_FROM)
+ORFS_VIEWS_FROM = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow \
+	FLOW_VARIANT=$(VIEWS_FROM) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+VIEWS_VARIANT = $(VIEWS_FROM)_views
 VIEWS_RESULTS = build/flow/results/asap7/mre/$(VIEWS_VARIANT)
 ORFS_VIEWS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -165,21 +181,22 @@ ORFS_VIEWS = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: views views-write views-sdc-check
 views: eco
+	$(MAKE) $(LEAKAGE_DB)
 	$(MAKE) views-write
 
-# views-write takes the ECO variant as it stands, so ECO_VARIANT can name any finished database.
+# views-write takes the variant VIEWS_FROM as it stands.
 views-write:
 	mkdir -p $(VIEWS) $(VIEWS_RESULTS)
 	for mode in $(VIEW_MODES); do \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/write_views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+		$(ORFS_VIEWS_FROM) run RUN_SCRIPT=$(CURDIR)/scripts/write_views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 			MRE_VIEWS_MODE=$$mode MRE_VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
 	done
 
 # The timing models come from the functional mode in a variant of their own, without the ports'
 # driving cells: write_timing_model counts the clock port's driver into every arc, and the top's
 # own clock driver would count it again.
-	ln -sf $(CURDIR)/$(ECO_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.odb
-	ln -sf $(CURDIR)/$(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/6_final.spef
+	ln -sf $(CURDIR)/$(VIEWS_FROM_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.odb
+	ln -sf $(CURDIR)/$(VIEWS_FROM_RESULTS)/6_final.spef $(VIEWS_RESULTS)/6_final.spef
 	grep -v '^set_driving_cell' $(VIEWS)/mre_func.sdc > $(VIEWS_RESULTS)/6_final.sdc
 
 # Each timing model is written in a session of its own: with both corners loaded, the fast model
@@ -187,12 +204,12 @@ views-write:
 	$(ORFS_VIEWS) CORNERS=slow do-generate_abstract
 	$(ORFS_VIEWS) CORNERS=fast do-generate_abstract
 
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mre.gds
+	cp $(VIEWS_FROM_RESULTS)/6_final.gds $(VIEWS)/mre.gds
 	cp $(VIEWS_RESULTS)/mre.lef $(VIEWS)/mre.lef
 	cp $(VIEWS_RESULTS)/mre_slow.lib $(VIEWS)/mre_ss.lib
 	cp $(VIEWS_RESULTS)/mre_fast.lib $(VIEWS)/mre_ff.lib
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mre.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mre.spef
+	cp $(VIEWS_FROM_RESULTS)/6_final.v $(VIEWS)/mre.v
+	cp $(VIEWS_FROM_RESULTS)/6_final.spef $(VIEWS)/mre.spef
 	$(MAKE) views-sdc-check
 
 # Every mode's SDC must read into a fresh sta session that holds only the netlist and libraries.
@@ -285,15 +302,21 @@ checks: reset_x_sim scan_shift_sim vt_mix utilization
 
 # SIGN-OFF
 # The whole level from a clean checkout to GDS, then the signoff command and the own checks, the
-# scan, Vt and clock checks on the final database with its extracted parasitics. Every step runs,
-# and the target fails if any of them fails.
+# scan, Vt and clock checks on the final database with its extracted parasitics. Then the leakage
+# recovery on a copy of that database, its own signoff run and the checks that it can move. Every
+# step runs, and the target fails if any of them fails.
 # SIGNOFF_ARGS takes --record for a run whose figures are to be recorded in runs/signoff.csv.
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run final-checks
 signoff: eco
-	$(MAKE) -k signoff-run final-checks
+	closed=0; recovered=0; \
+	$(MAKE) -k signoff-run final-checks || closed=1; \
+	$(MAKE) $(LEAKAGE_DB) || recovered=1; \
+	$(MAKE) -k signoff-leakage-run leakage-checks || recovered=1; \
+	echo "make signoff: closed level $$closed, recovered level $$recovered (0 is a pass)"; \
+	test $$closed -eq 0 -a $$recovered -eq 0
 
 signoff-run:
 	signoff run signoff/mre.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mre
