@@ -68,15 +68,24 @@ ORFS_ECO = $(MAKE) -C $(FLOW_HOME) \
 eco: finish
 	$(MAKE) $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+# eco.tcl chooses the swaps and eco_apply.tcl applies them in a session without the global router,
+# whose incremental mode takes the wires off the nets of changed cells. The extraction of the
+# result must equal the start's but for the cells' Vt suffixes: no wire may change.
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_apply.tcl
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	grep -v '^\*DATE' $(ECO_RESULTS)/6_0_start.spef | sed -E 's/_ASAP7_75t_(R|L|SL)$$//' > $(ECO_RESULTS)/start.spef.body
+	grep -v '^\*DATE' $(ECO_RESULTS)/6_final.spef | sed -E 's/_ASAP7_75t_(R|L|SL)$$//' > $(ECO_RESULTS)/final.spef.body
+	cmp $(ECO_RESULTS)/start.spef.body $(ECO_RESULTS)/final.spef.body
+	rm -f $(ECO_RESULTS)/start.spef.body $(ECO_RESULTS)/final.spef.body
 
 # LEAKAGE RECOVERY
 # Cells are swapped to RVT by slack on a copy of the closed database, in a variant of its own
@@ -234,16 +243,33 @@ integration-load:
 			scripts/integration_load.tcl || exit 1; \
 	done
 
+# PARASITIC GAP
+# Setup slack at global route (the flow's last estimate) against the extracted slack of the routed
+# database, on its worst endpoints, and the worst path's cell and wire delay (scripts/parasitic_gap.tcl).
+GAP_DIR = build/checks/$(FLOW_VARIANT)/parasitic_gap
+GAP_COUNT ?= 50
+
+.PHONY: parasitic-gap
+parasitic-gap:
+	rm -rf $(GAP_DIR)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(CURDIR)/scripts/parasitic_gap.tcl \
+		RUN_LOG_NAME_STEM=gap_final MRE_GAP_STAGE=final MRE_GAP_DIR=$(CURDIR)/$(GAP_DIR) MRE_GAP_COUNT=$(GAP_COUNT)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run RUN_SCRIPT=$(CURDIR)/scripts/parasitic_gap.tcl \
+		RUN_LOG_NAME_STEM=gap_grt MRE_GAP_STAGE=grt MRE_GAP_DIR=$(CURDIR)/$(GAP_DIR) MRE_GAP_COUNT=$(GAP_COUNT)
+	cat $(GAP_DIR)/gap.rpt $(GAP_DIR)/path.rpt
+
 # The run record's picture, drawn from the GDS (KLayout's Python module, in PYTHON_EXE).
 PYTHON_EXE ?= python3
 .PHONY: picture
+PICTURE ?= runs/$(FLOW_VARIANT)_layout.png
+FLOORPLAN_PICTURE ?= runs/$(FLOW_VARIANT)_floorplan.png
 picture:
-	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/$(FLOW_VARIANT)_layout.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds $(PICTURE)
 
 # The README's floorplan picture, drawn from the final database: macros, cells by unit, pins, clock trunk.
 .PHONY: floorplan-picture
 floorplan-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/$(FLOW_VARIANT)_floorplan.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb $(FLOORPLAN_PICTURE)
 
 check_floorplan:
 	MRE_DB=$(RESULTS)/3_place.odb MRE_SYNTH_STAT=$(REPORTS)/synth_stat.txt \

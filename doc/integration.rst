@@ -168,19 +168,20 @@ clock pins are sinks of the tree, so the insertion delay counts their wires but 
 Hand-off views
 --------------
 
-``make views`` builds the set in ``build/views/`` from the ECO variant, after ``make eco``.
-``make views-write ECO_VARIANT=name`` writes it from any finished variant without rebuilding
+``make views`` builds the set in ``build/views/`` from the recovered database (the leakage
+variant, after ``make eco`` and the leakage recovery that ``make signoff`` runs).
+``make views-write VIEWS_FROM=name`` writes it from any finished variant without rebuilding
 the flow.
 
 ====================== ================================================ ==========================
 file                   contents                                         written by
 ====================== ================================================ ==========================
-``mre.gds``            layout                                           the ECO variant's GDS
+``mre.gds``            layout                                           the recovered GDS
 ``mre.lef``            abstract                                         ``write_abstract_lef``
 ``mre_ss.lib``         timing model at SS (0.63 V, 100 C)               ``write_timing_model``
 ``mre_ff.lib``         timing model at FF                               ``write_timing_model``
-``mre.v``              final netlist                                    the ECO variant
-``mre.spef``           extracted parasitics                             the ECO variant
+``mre.v``              final netlist                                    the recovered database
+``mre.spef``           extracted parasitics                             the recovered database
 ``mre_func.sdc``,      constraints of each mode, resolved               ``write_views_sdc.tcl``
 ``mre_capture.sdc``,
 ``mre_shift.sdc``

@@ -19,12 +19,19 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The base's own extraction, made in its final report from the same wires, which this stage keeps.
-read_spef $::env(RESULTS_DIR)/6_0_start.spef
+# Each corner reads it under its own name: read once for both, the fast corner's hold read about
+# 6 ps better than sign-off's (runs/final2.rst).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_start.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
 # The global router follows every master change through its callbacks, and crashes in them unless
-# it is in incremental mode. Only its guides are updated; no wire is touched.
+# it is in incremental mode. Its end, however, takes the detailed wires off every net of a changed
+# cell (18 open nets in runs/final2.rst), so this session never ends it and writes no database:
+# it writes the list of swaps, which flow/eco_apply.tcl applies to the routed database in a
+# session without the global router.
 global_route -start_incremental
 
 set before [dict create]
@@ -97,10 +104,19 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco: cells were removed"
 }
-global_route -end_incremental
 puts "eco: $changed cells changed Vt"
 report_worst_slack -max
 report_worst_slack -min
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# SWAPS
+# One line a changed cell: instance, master before, master after.
+set swaps [open $::env(RESULTS_DIR)/6_0_eco_swaps.tsv w]
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    puts $swaps "[$inst getName]\t$old\t$new"
+  }
+}
+close $swaps
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

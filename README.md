@@ -84,11 +84,12 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make model-test` | the model's own checks |
 | `make cases` | regenerates `tests/cases/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow, stage by stage, into `build/flow/` (`FLOW_VARIANT` names a run, `NUM_CORES` the threads); a stage runs again when the content of its inputs changes (`scripts/stage_stamps.py`) |
-| `make signoff` | the level from a clean checkout to GDS, the whole `signoff run`, and the own checks on the final database |
+| `make signoff` | the level from a clean checkout to GDS with the repair after routing, the whole `signoff run` and the own checks on that database; then the leakage recovery on a copy of it, its own whole `signoff run` (`signoff/mre_leakage.toml`) and the own checks that the recovery can move. Both levels run, and the target fails if either fails. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make final-checks` | the own checks on the final database: four-state reset simulation, floorplan and scan targets, utilization, scan shift through every chain, Vt mix, clock insertion delay and skew |
-| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write ECO_VARIANT=name` writes them from a finished variant |
+| `make views` | hand-off views in `build/views/` from the recovered database: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write VIEWS_FROM=name` writes them from another finished variant |
 | `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
-| `make eco` | the repair after routing in a variant of its own (`flow/eco.tcl`); its detailed route still stops with DRT-1231, so no run uses it |
+| `make eco` | the repair after routing, by threshold voltage only, in the variant `FLOW_VARIANT`_eco (`flow/eco.tcl`); no cell moves and no wire changes, so no detailed route follows. Sign-off and the own checks read this variant |
+| `make parasitic-gap` | setup slack at global route against the extracted slack on the worst endpoints of the routed database, and the worst path's cell and wire delay (`scripts/parasitic_gap.tcl`) |
 | `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
 | `make picture` | the run record's picture from the GDS |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
