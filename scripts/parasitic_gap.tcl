@@ -7,7 +7,7 @@
 #   MRE_GAP_STAGE=final  6_final.odb, 6_final.sdc, 6_final.spef: writes the worst MRE_GAP_COUNT
 #                        setup endpoints with slack, and for the worst path its cell delay, wire
 #                        delay and each cell's place, to MRE_GAP_DIR/final.tsv and path.rpt
-#   MRE_GAP_STAGE=grt    5_1_grt.odb, 4_cts.sdc and route.guide with global-route parasitics:
+#   MRE_GAP_STAGE=grt    5_1_grt.odb and 6_final.sdc, routed globally again, with global-route parasitics:
 #                        reads final.tsv, writes the slack of the same endpoints to grt.tsv and the
 #                        table of both to gap.rpt
 #
@@ -38,11 +38,11 @@ proc mre_endpoint_slack {name} {
   if {[llength $pins] != 1} {
     mre_gap_fail "endpoint $name is not in the database"
   }
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1]
-  if {[llength $ends] != 1} {
-    mre_gap_fail "no setup path to $name"
+  set slack [get_property $pins slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    mre_gap_fail "no setup slack at $name ($slack)"
   }
-  return [get_property [lindex $ends 0] slack]
+  return $slack
 }
 
 if {$stage eq "final"} {
@@ -101,7 +101,7 @@ if {$stage eq "final"} {
 if {$stage ne "grt"} {
   mre_gap_fail "MRE_GAP_STAGE is $stage, not final or grt"
 }
-foreach file [list 5_1_grt.odb 4_cts.sdc route.guide] {
+foreach file [list 5_1_grt.odb 6_final.sdc] {
   if {![file exists $::env(RESULTS_DIR)/$file]} {
     mre_gap_fail "$::env(RESULTS_DIR)/$file is missing"
   }
@@ -109,8 +109,14 @@ foreach file [list 5_1_grt.odb 4_cts.sdc route.guide] {
 if {![file exists $dir/final.tsv]} {
   mre_gap_fail "$dir/final.tsv is missing: run the final stage first"
 }
-load_design 5_1_grt.odb 4_cts.sdc
-read_guides $::env(RESULTS_DIR)/route.guide
+# The routes of the global-route stage are not kept in a form that gives parasitics again (its
+# guides do not), so the global route is run again on that stage's database, with the platform's
+# layer settings and the clock layers of flow/route_layers.tcl. The final SDC serves both sides,
+# so that only the parasitics differ.
+load_design 5_1_grt.odb 6_final.sdc
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock M5-M7
+global_route
 estimate_parasitics -global_routing
 set in [open $dir/final.tsv]
 set rows {}
