@@ -71,7 +71,17 @@ eco: finish
 # eco.tcl chooses the swaps and eco_apply.tcl applies them in a session without the global router,
 # whose incremental mode takes the wires off the nets of changed cells. The extraction of the
 # result must equal the start's but for the cells' Vt suffixes: no wire may change.
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_apply.tcl
+# The stage stamps date the flow's results anew when they find them up to date, so the ECO goes by
+# a checksum of the finished database, which changes only with its content.
+ECO_START_SUM = $(ECO_RESULTS)/start.sha1
+
+.PHONY: FORCE
+$(ECO_START_SUM): FORCE
+	mkdir -p $(ECO_RESULTS)
+	sha1sum < $(RESULTS)/6_final.odb > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_START_SUM) flow/eco.tcl flow/eco_apply.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
