@@ -33,3 +33,14 @@ utilization:
 clock_tree:
 	FLOW_HOME=$(FLOW_HOME) MRE_DB=$(CLOCK_DB) MRE_SDC=$(CLOCK_DB:.odb=.sdc) MRE_SPEF=$(CLOCK_SPEF) \
 	$(CHECK_OPENROAD) scripts/clock_tree.tcl
+
+# Clock arrivals at SS and FF for the integration notes (a report, not a check).
+CLOCK_ARRIVALS_VARIANT ?= $(FLOW_VARIANT)_leakage
+CLOCK_ARRIVALS_RESULTS = build/flow/results/asap7/mre/$(CLOCK_ARRIVALS_VARIANT)
+
+.PHONY: clock-arrivals
+clock-arrivals:
+	for corner in ss ff; do \
+		FLOW_HOME=$(FLOW_HOME) MRE_DB=$(CLOCK_ARRIVALS_RESULTS)/6_final.odb MRE_SDC=$(CLOCK_ARRIVALS_RESULTS)/6_final.sdc \
+		MRE_SPEF=$(CLOCK_ARRIVALS_RESULTS)/6_final.spef MRE_CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_arrivals.tcl || exit 1; \
+	done
