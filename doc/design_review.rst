@@ -66,8 +66,10 @@ First review
      - A west port register at the end of the longest clock branch sits about 60 ps from the
        mean arrival, against the 44 ps that sign-off allows.
      - minor
-     - The clock script balances the port registers of all four edges as one group.
-     - port skew of the first routed run (open)
+     - The clock script balances the port registers of all four edges as one group, and late
+       leaves are fed again from an earlier net nearby (``flow/cts_retap.tcl``).
+     - sign-off ``clocks`` port skew, run ``final2``: 24.9 ps at SS, 21.4 ps at FF, against
+       44.45 ps, on every edge and mode
    * - DR8
      - The cell area estimate left too little area per gate.
      - minor

@@ -6,9 +6,10 @@ register map are in the interface notes, and the rules behind every result in th
 specification. These notes give what the encoder core needs around the block: pins and budgets,
 clocks and resets, power, and the views that are handed over.
 
-The block is not signed off yet. Figures that belong to the final run are written here as
-fields (for example *final run: insertion delay*) and are filled from that run's sign-off and
-own checks. Figures of earlier runs are given with the run that made them.
+The figures here are from run ``final2`` (commit 1340228, ``runs/final2.rst``) unless a figure
+names another run. The closed level of that run ends SIGNOFF PASS; the block is not signed off
+as a whole because the clock tree misses its insertion-delay and skew limits (below and
+``signoff/pending``).
 
 Physical
 --------
@@ -72,14 +73,17 @@ register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 ====================================== ======================== ========================
 figure                                 SS                       FF
 ====================================== ======================== ========================
-``clk`` mean register arrival          *final run*              *final run*
-``clk`` earliest and latest sink       *final run*              *final run*
-``cfg_clk`` mean register arrival      *final run*              *final run*
+``clk`` mean register arrival          298.7 ps                 206.0 ps
+``clk`` earliest and latest sink       270.6 ps, 355.0 ps       183.6 ps, 256.7 ps
+``cfg_clk`` mean register arrival      121.8 ps                 74.4 ps
 ====================================== ======================== ========================
 
-For reference, run ``base`` measured 265.3 ps to 351.0 ps over every ``clk`` sink at SS with
-extracted parasitics (``make clock_tree``, which counts the SRAM clock pins too), against the
-specification's 350 ps and 80 ps of skew. The timing models of the test load below (run
+The table is ``make clock-arrivals`` (``scripts/clock_arrivals.tcl``) on the recovered database
+with its SPEF, over every register clock pin of each clock, the SRAMs' included (17,731 for
+``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 355.0 ps and the spread of 84.4 ps miss
+the specification's 350 ps and 80 ps. Sign-off's own figures for the port registers, against
+which the budgets count, are a mean of 277.7 ps at SS and 192.2 ps at FF, with every port
+register within 25 ps of it. The timing models of the test load below (run
 ``base`` after the threshold-voltage ECO) gave 228.8 ps to 321.3 ps at SS and 162.3 ps to
 235.5 ps at FF for ``clk``.
 
@@ -132,16 +136,16 @@ Power
 -----
 
 ================================================ ========================== =====================
-figure                                           final run                  run ``base``
+figure                                           run ``final2``             run ``base``
 ================================================ ========================== =====================
-power on the sustained workload, TT              *final run*                75.8 mW (macros
-                                                                            35.1 mW, clock
-                                                                            17.6 mW)
-static IR drop, VDD and VSS                      *final run*                1.53%, 1.35%
-standard-cell leakage at TT before recovery      *final run*                1.19 mW with the
+power on the sustained workload, TT              76.3 mW (macros 35.1 mW,   75.8 mW (macros
+                                                 clock 17.9 mW), closed     35.1 mW, clock
+                                                 level; 76.0 mW recovered     17.6 mW)
+static IR drop, VDD and VSS                      1.35%, 1.29% (9.4 mV)      1.53%, 1.35%
+standard-cell leakage at TT before recovery      301.5 uW                   1.19 mW with the
                                                                             macros
-standard-cell leakage at TT after recovery       *final run*                not run
-SRAM macros' leakage at TT                       *final run*                not measured apart
+standard-cell leakage at TT after recovery       276.0 uW (-8.4%)           not run
+SRAM macros' leakage at TT                       902.3 uW                   not measured apart
 ================================================ ========================== =====================
 
 * Power is taken from the bench's sustained workload, with its activity, at TT.
@@ -149,7 +153,9 @@ SRAM macros' leakage at TT                       *final run*                not 
   The encoder core's grid adds its own drop to it, so the block's figure is its share of the
   budget and the rest is left to the levels above.
 * Leakage before and after recovery comes from the same tool, activity and parasitics, by Vt
-  class, with the macros apart.
+  class, with the macros apart (``make leakage-report``: functional mode, inputs at activity 0.1;
+  ``runs/final2.rst`` has the table by class). Power and drop are sign-off's ``power`` and ``ir``
+  on the closed level, with the workload's activity.
 
 Estimates from typical-only SRAM models
 ---------------------------------------

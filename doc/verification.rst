@@ -50,8 +50,12 @@ The whole sign-off run on run ``base`` (runs/base.rst) ran the twelve runs again
 synthesised and the final netlist, from three random starts and from all ones, and all passed;
 equivalence of the final netlist with the synthesised one was proved. The first routing's run
 had failed both, which placed a functional break in the scan chain reorder (a shared buffer was
-moved), since fixed. The proof of the final netlist against the RTL leaves 209 registers
-unmatched in their next state, with 562 RTL registers merged by synthesis; that is open.
+moved), since fixed. In run ``base`` the proof of the final netlist against the RTL left 209 registers
+unmatched in their next state (``runs/rtlfix.rst`` gives the causes and the fixes). In run
+``final2`` (commit 1340228) sign-off's ``rtl`` check passes on the closed and on the recovered
+database, with scan_en and scan_mode at 0, the scan outputs not compared, and 7 of 55,300 compare
+points (``u_merge.f2_first`` and ``f2_second`` bits) resting on 20,000 random cycles rather than a
+proof.
 
 Two mutants survive. Neither can be seen at the ports:
 

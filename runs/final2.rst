@@ -206,7 +206,34 @@ The 10,703 SLVT cells, which the repairs chose for setup, give 66% of the standa
 after the swap. The swap moves cells to RVT and stops at its goal of 36%; taking SLVT cells to LVT
 was not tried.
 
-RECOVERED_SIGNOFF
+Recovered level: whole signoff run
+----------------------------------
+
+``signoff run signoff/mre_leakage.toml -D variant=base_leakage --record``:
+
+::
+
+    PASS  frozen       25 of 25 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        6 of 6 items passed
+    figures: ... power_mw=76.019 setup_slack_ns=0.011271 hold_slack_ns=0.002829 ...
+      leakage_recovered_mw=1.2106
+    SIGNOFF PASS mre-leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's worst setup and hold are those of the closed level to the picosecond: the swap took
+cells in steps of 400, 300 and 230 ps of setup slack over its margin, read in every mode at SS
+and FF, and none of them lies on the worst paths. Its IR drop is 1.33% on VDD and 1.28%
+on VSS; its leakage on the workload, macros included, is 1.211 mW against 1.243 mW on the closed
+level. The own checks that the swap can move (``make leakage-checks``): ``vt_mix`` passes with the
+RVT floor enforced (RVT 43,944 cells, 36.0%; SLVT 8.8%), and ``clock_tree`` gives the closed
+level's 355.0 ps and 84.4 ps, since no clock cell was swapped.
+
+``make signoff`` ended ``closed level 1, recovered level 1`` and failed: both levels' signoff runs
+passed, and both failed only on the own clock-tree check.
 
 Pictures
 --------

@@ -140,6 +140,39 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final1``
+     - 0344423 (and ``clean2`` at b440ea8)
+     - global route (cut off by a machine stop)
+     - +12.06 after the tree
+     - 
+     - +8.16 after the tree
+     - 
+     - not routed
+     - 107,194 at synthesis
+     - lost with the machine
+
+   * - ``final2`` (``base``, ``base_eco``)
+     - 1340228 (stages to the final report made at 0400af9, equal in content)
+     - GDS, ECO, whole sign-off run: SIGNOFF PASS
+     - +11.3 (extracted); -5.47 at global route
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 122,066 placed
+     - 26,319 (61%) at global route
+
+   * - ``final2`` (``base_leakage``)
+     - 1340228
+     - RVT swap, GDS, whole sign-off run: SIGNOFF PASS
+     - +11.3 (extracted)
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -153,3 +186,6 @@ Records:
 * ``cts3.rst``: tree trials on the clean placement
 * ``eco1.rst``: the repair after routing, with a new route and by threshold voltage
 * ``leakage_trial.rst``: the RVT swap tried on ``base`` before closure, 36.0% RVT
+* ``final1.rst``: clean runs of the committed flow cut off before routing, and the trials on late leaves
+* ``final2.rst``: the committed flow from an empty build to both sign-off verdicts, the estimate
+  against extraction, the ECO's open nets and their fix, the leakage recovery
