@@ -83,9 +83,10 @@ with its SPEF, over every register clock pin of each clock, the SRAMs' included 
 ``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 355.0 ps and the spread of 84.4 ps miss
 the specification's 350 ps and 80 ps. Sign-off's own figures for the port registers, against
 which the budgets count, are a mean of 277.7 ps at SS and 192.2 ps at FF, with every port
-register within 25 ps of it. The timing models of the test load below (run
-``base`` after the threshold-voltage ECO) gave 228.8 ps to 321.3 ps at SS and 162.3 ps to
-235.5 ps at FF for ``clk``.
+register within 25 ps of it. The timing models give ``clk`` 237.0 ps to 328.5 ps at SS and 164.1 ps to 240.1 ps at FF (the
+test load below), as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. They
+lie inside the range of the table above, which counts every sink; which sinks the model's figures
+span was not examined.
 
 Resets
 ------
@@ -219,10 +220,10 @@ file                   contents                                         written 
 Test load of the views
 ----------------------
 
-``make integration-load`` reads the views once, as the encoder core would. This record is of a
-test load on views written from run ``base``'s database after the threshold-voltage ECO
-(variant ``ecot3``, ``runs/eco1.rst``) by ``make views-write ECO_VARIANT=ecot3``. These are not
-the release views, and ``ecot3`` has had no sign-off run.
+``make integration-load`` reads the views once, as the encoder core would. This record is of the
+load of the release views, written by ``make views-write`` from the recovered database of run
+``final2`` (variant ``base_leakage``, commit 1340228). Every mode's SDC read back clean in a fresh
+``sta`` session first (``make views-sdc-check``).
 
 Each corner is a session of its own (``scripts/integration_load.tcl``). It reads the ASAP7
 technology LEF, ``mre.lef`` and ``mre_ss.lib`` (then ``mre_ff.lib``), and writes a top netlist
@@ -237,8 +238,8 @@ are set against them. There are no top wires, so every port is timed at the bloc
 ================ ======================== ========================
 clock pin        SS (earliest, latest)    FF (earliest, latest)
 ================ ======================== ========================
-``clk``          228.8 ps, 321.3 ps       162.3 ps, 235.5 ps
-``cfg_clk``      61.1 ps, 96.8 ps         42.4 ps, 65.1 ps
+``clk``          237.0 ps, 328.5 ps       164.1 ps, 240.1 ps
+``cfg_clk``      75.6 ps, 94.3 ps         52.4 ps, 63.5 ps
 ================ ======================== ========================
 
 Worst slack by port group (ps):
@@ -247,41 +248,41 @@ Worst slack by port group (ps):
 group            setup   hold    setup   hold    worst hold at
                  SS      SS      FF      FF
 ================ ======= ======= ======= ======= ================================
-west in          106.5   61.6    262.0   37.4    ``vec_valid``
-west out         101.4   226.4   236.6   123.1   ``col_ready``
-north in         214.4   79.3    344.3   43.8    ``ref_rsp_data``
-north out        232.1   89.5    346.3   34.5    ``ref_req_data``
-decision in      140.7   70.5    302.8   43.4    ``dec_ready``
-decision out     198.7   79.5    336.9   29.1    ``dec_data[1]``
-field in         74.6    94.3    219.5   52.4    ``fld_ready``
-field out        168.3   88.4    277.3   33.9    ``fld_data[42]``
-register in      1872.1  35.1    1921.6  10.0    ``cfg_wdata[24]``
-register out     1764.2  106.4   1866.1  54.7    ``cfg_rdata[30]``
-scan in, clk     322.8   -6.9    381.5   -3.5    ``scan_in[9]``
-scan out, clk    137.6   156.2   248.8   78.6    ``scan_out[0]``
-scan, cfg_clk    2310.9  11.5    2323.9  16.9    ``scan_in[15]``
-resets           816.4           843.6
+west in          143.7   89.6    282.5   45.6    ``luma_valid``
+west out         140.1   242.1   262.7   144.2   ``col_ready``
+north in         207.8   109.5   314.1   54.3    ``ref_req_ready``, ``ref_rsp_data``
+north out        216.8   108.4   341.2   45.5    ``ref_req_data``
+decision in      92.6    109.9   280.1   56.2    ``dec_ready``
+decision out     173.6   113.2   323.6   51.7    ``dec_data``
+field in         79.5    105.3   223.5   52.1    ``fld_ready``
+field out        110.2   110.9   251.9   45.4    ``fld_data[46]``
+register in      1840.0  50.7    1910.0  19.7    ``cfg_wdata``
+register out     1732.5  157.9   1856.1  76.4    ``cfg_rdata[3]``
+scan in, clk     267.4   35.3    346.0   36.4    ``scan_in[10]``
+scan out, clk    111.9   160.5   246.8   75.8    ``scan_out[0]``
+scan, cfg_clk    2136.3  120.1   2227.7  59.6    ``scan_in[15]``
+resets           812.5           842.7
 ================ ======= ======= ======= ======= ================================
 
-The tightest setup is ``fld_ready`` at SS (74.6 ps), the tightest hold ``cfg_wdata`` at FF
-(10.0 ps). ``scan_in[9]`` misses hold by 6.9 ps at SS and 3.5 ps at FF, which is the scan input
-hold miss of run ``base`` (``signoff/pending``). The flow now gives every scan input a port
-buffer after the chain reorder, which that database predates. In the load the block's clock pin
-arrives at 0 ps and the model's arcs carry the insertion delay, as the example path shows
-(SS)::
+Every group meets setup and hold at both corners. The tightest setup is ``fld_ready`` at SS
+(79.5 ps), the tightest hold ``cfg_wdata`` at FF (19.7 ps). The scan inputs, which missed hold in
+run ``base``'s views, keep 35 ps now that each has its own port buffer through the chain reorder.
+In the load the block's clock pin arrives at 0 ps and the model's arcs carry the insertion delay,
+as the example path shows (SS)::
 
-    Startpoint: ref_rsp_data[208] (input port clocked by clk_outside)
+    Startpoint: ref_rsp_data[153] (input port clocked by clk_outside)
     Endpoint: u_mre (rising edge-triggered flip-flop clocked by clk)
-     275.08  275.08   clock network delay (ideal)
-     320.00  595.08 v input external delay
+     282.74  282.74   clock network delay (ideal)
+     320.00  602.74 v input external delay
        0.00  889.00 ^ u_mre/clk (mre)
      -27.00  862.00   clock uncertainty
-     116.65  978.65   library setup time
-             383.57   slack (MET)
+      43.71  905.71   library setup time
+             302.97   slack (MET)
 
 The hold figures depend on the latency chosen for the outside registers. A port register that
 the block clocks later than the midpoint has that much less hold margin than shown. The load was
-not compared with the block's own sign-off on the same database, which was not run.
+not compared path by path with the block's own sign-off, which times the same ports against the
+same budgets with the tree propagated and passed in every mode and corner.
 
 The load fails with a non-zero exit on a missing view and on a port group with no path to time.
 Both were seen once: without ``mre_ff.lib`` it stopped with ``integration_load: FAIL,

@@ -111,6 +111,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make views` | hand-off views in `build/views/` from the recovered database: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write VIEWS_FROM=name` writes them from another finished variant |
 | `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
 | `make eco` | the repair after routing, by threshold voltage only, in the variant `FLOW_VARIANT`_eco (`flow/eco.tcl`); no cell moves and no wire changes, so no detailed route follows. Sign-off and the own checks read this variant |
+| `make clock-arrivals` | earliest, mean and latest clock arrival of each clock at SS and FF on the recovered database, for the integration notes (`scripts/clock_arrivals.tcl`) |
 | `make parasitic-gap` | setup slack at global route against the extracted slack on the worst endpoints of the routed database, and the worst path's cell and wire delay (`scripts/parasitic_gap.tcl`) |
 | `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
 | `make picture` | the run record's picture from the GDS |
