@@ -235,6 +235,35 @@ level's 355.0 ps and 84.4 ps, since no clock cell was swapped.
 ``make signoff`` ended ``closed level 1, recovered level 1`` and failed: both levels' signoff runs
 passed, and both failed only on the own clock-tree check.
 
+Release run
+-----------
+
+``signoff run signoff/mre_leakage.toml --release -D variant=base_leakage`` on the recovered
+database, once:
+
+::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS mre-leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars judge sign-off's checks; the own clock-tree check is outside them and still fails.
+
+Views and their test load
+-------------------------
+
+``make views-write`` (from the recovered database) wrote the GDS, abstract, both timing models,
+netlist, SPEF and the three SDCs, and each SDC read back clean. ``make integration-load`` met every
+port group at SS and FF (``doc/integration.rst``, Test load of the views). ``make views`` was not
+used for this: at commit 1340228 its ECO rule went by file dates, and the stage stamps had dated
+the final stage's results anew, so it would have made the ECO and the recovery again. The rule now
+goes by a checksum of the finished database (commit 7935c46).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 1b1cc92 with an empty ``HOME`` passed in 1,262 s (21.0
+minutes), with the release run above and the views beside it on the machine; the aim is 20.
+
 Pictures
 --------
 

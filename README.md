@@ -28,7 +28,8 @@ drawn. The routed picture from the GDS is in the run record `runs/final2.rst`.
   28 checks passed in every mode (`func`, `capture`, `shift`) at SS, TT and FF;
 * recovered level (`signoff run signoff/mre_leakage.toml` on `base_leakage`, 36.0% RVT):
   **SIGNOFF PASS**, 29 checks passed, with the frozen check holding every cell but the swapped
-  ones, every wire and the clock tree against the closed database;
+  ones, every wire and the clock tree against the closed database; `signoff run --release` on it,
+  run once, also ends **SIGNOFF PASS** (30 checks);
 * own checks on both databases: all pass but the clock tree's, insertion delay 355.0 ps against
   350 ps and skew 84.4 ps against 80 ps over every sink with the SRAMs (`make clock_tree`). That
   miss stands in `signoff/pending` with its cause after three attempts, and it is why the design
@@ -73,7 +74,7 @@ Open, each with its reason in `signoff/pending` or the run records:
 * the clock tree's insertion delay and skew (above);
 * two surviving mutants within the goals (18 in `rtl/mre_scaler.sv`, 91 in `rtl/mre_luma.sv`),
   which the bench does not catch (`doc/verification.rst`);
-* CI takes about 25 minutes against an aim of 20 (below).
+* CI takes about 21 minutes against an aim of 20 (below).
 
 ## Layout of the repository
 
@@ -101,7 +102,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 
 | command | does |
 |---|---|
-| `make ci` | the test command: the model checks and `signoff run --only lock,design,bench,coverage,mutants` run beside the flow through placement, and then the floorplan and scan check beside `signoff run --early` on the placed database. A clean checkout of commit 22e1b68 took 25 minutes on a shared machine, against an aim of 20, of which the flow through placement took 22.5 |
+| `make ci` | the test command: the model checks and `signoff run --only lock,design,bench,coverage,mutants` run beside the flow through placement, and then the floorplan and scan check beside `signoff run --early` on the placed database. A clean checkout of commit 1b1cc92 took 21.0 minutes beside a sign-off run, against an aim of 20; the flow through placement is most of it |
 | `make test` | bench, coverage and mutants through `signoff` |
 | `make model-test` | the model's own checks |
 | `make cases` | regenerates `tests/cases/` |
