@@ -139,9 +139,9 @@ Power
 ================================================ ========================== =====================
 figure                                           run ``final2``             run ``base``
 ================================================ ========================== =====================
-power on the sustained workload, TT              76.3 mW (macros 35.1 mW,   75.8 mW (macros
-                                                 clock 17.9 mW), closed     35.1 mW, clock
-                                                 level; 76.0 mW recovered     17.6 mW)
+power on the sustained workload, TT              76.3 mW closed (macros     75.8 mW (macros
+                                                 35.1 mW, clock 17.9 mW);   35.1 mW, clock
+                                                 76.0 mW recovered          17.6 mW)
 static IR drop, VDD and VSS                      1.35%, 1.29% (9.4 mV)      1.53%, 1.35%
 standard-cell leakage at TT before recovery      301.5 uW                   1.19 mW with the
                                                                             macros

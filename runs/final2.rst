@@ -173,7 +173,7 @@ Recovered level
 
 Timing in the swap's own session (worst slack in ps; each mode's SDC at SS and FF):
 
-============ ====== ====== ====== ====== ====== ======= ====== ======
+============ ============= ============= ============== =============
 scene        setup before  hold before   setup after    hold after
 ============ ============= ============= ============== =============
 func_ss      11.27         2.83          11.27          2.83
