@@ -104,6 +104,13 @@ compares the final report's SPEF with the start's, but for the cells' Vt suffixe
 any difference. The ECO also reads the SPEF for each corner under its own name; read once for both,
 its session saw a hold of -0.26 ps where it now sees +1.92 ps.
 
+The new guards were each seen to fail on a bad input, outside the flow: ``eco_apply.tcl`` with a
+swap list naming the wrong master before (``eco_apply: FAIL, _102461_ is INVx1_ASAP7_75t_L, not
+INVx1_ASAP7_75t_R``), with a line of two fields (``unparsed line``), and, in a copy that destroys
+one net's wire before the count, with ``eco_apply: FAIL, 123579 nets had wires before the swaps
+and 123578 after``; the SPEF comparison of the make rule with one line taken out of the final
+SPEF (``cmp`` exits 1).
+
 Attempt 2: the ECO started at +11.27 ps setup and +1.92 ps hold, slowed one cell for hold (3 ps
 margin) and ended at +11.27 ps and +3.26 ps; ``eco_apply: 1 cells swapped, 123579 nets keep their
 wires``; the SPEF comparison passed.
