@@ -30,10 +30,11 @@ drawn. The routed picture from the GDS is in the run record `runs/final2.rst`.
   **SIGNOFF PASS**, 29 checks passed, with the frozen check holding every cell but the swapped
   ones, every wire and the clock tree against the closed database; `signoff run --release` on it,
   run once, also ends **SIGNOFF PASS** (30 checks);
-* own checks on both databases: all pass but the clock tree's, insertion delay 355.0 ps against
-  350 ps and skew 84.4 ps against 80 ps over every sink with the SRAMs (`make clock_tree`). That
-  miss stands in `signoff/pending` with its cause after three attempts, and it is why the design
-  is not signed off.
+* own checks: on the closed database all pass but the clock tree's, insertion delay 355.0 ps
+  against 350 ps and skew 84.4 ps against 80 ps over every sink with the SRAMs
+  (`make clock_tree`); on the recovered database the Vt mix passes with the RVT floor and the
+  clock tree gives the same miss. That miss stands in `signoff/pending` with its cause after
+  three attempts, and it is why the design is not signed off and `make signoff` exits non-zero.
 
 The flow's stages through the final report were made in that checkout by a first attempt at
 commit 0400af9 and reused, equal in content, by the run at 1340228, which changed only the ECO
