@@ -95,11 +95,17 @@ export MRE_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export MRE_ENABLE_FANOUT = 8
 export MRE_ENABLE_SPAN = 60
 export MRE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
-# Leaves whose registers come more than 30 ps after the mean are fed from an earlier net within
-# 120 um, counting 0.3 ps for each um of the new wire (cts_retap.tcl).
-export MRE_RETAP_LATE = 30
+# Leaf drivers whose registers come more than 20 ps after the mean are fed from an earlier net within
+# 120 um, counting 0.3 ps for each um of the new wire (cts_retap.tcl). The leaf buffers of the gate
+# copies' tree are judged too, by the registers behind their gates. Leaf drivers whose registers
+# come more than 15 ps before the mean are fed from a later net in the same way.
+export MRE_RETAP_LATE = 20
+export MRE_RETAP_EARLY = 15
 export MRE_RETAP_REACH = 120
 export MRE_RETAP_WIRE = 0.3
+# A register more than 30 um from its clock driver is fed from the nearest register leaf
+# (cts_balance.tcl).
+export MRE_STRAY_DISTANCE = 30
 # The ungated registers' tree is delayed at its root by buffers of about this delay (cts_balance.tcl).
 export MRE_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
 export MRE_BALANCE_STEP = 14

@@ -1,5 +1,7 @@
-# After the tree: the SRAMs' clock pins go onto the register tree, and the arrivals at the registers
-# are reported by kind. Sourced by cts_repair.tcl.
+# After the tree: the trunk's last repeater drives the tree's roots, the SRAMs' clock pins go onto
+# the register tree, stray registers go to a nearer leaf, late and early leaves are fed again
+# (cts_retap.tcl) and the register tree is balanced at its root; the arrivals at the registers are
+# reported by kind. Sourced by cts_repair.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -118,16 +120,51 @@ proc mre_report_arrivals {label} {
       dict set ranges $kind [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
   }
+  # By tree: the sinks below clk_root_regs, which a balance buffer delays, gated ones among them
+  # where a leaf buffer of the gates' tree takes its feed there (cts_retap.tcl), and the rest.
+  set regs_net [$block findNet clk_root_regs]
+  set below {}
+  if {$regs_net ne "NULL"} {
+    foreach net [mre_tree_nets $regs_net] {
+      foreach iterm [mre_register_pins $net] {
+        dict set below [$iterm getId] 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [mre_is_gate [$iterm getInst]]} {
+          foreach pin [mre_register_pins [[[$iterm getInst] findITerm GCLK] getNet]] {
+            dict set below [$pin getId] 1
+          }
+        }
+      }
+    }
+  }
+  set trees [dict create shifted {} fixed {}]
+  foreach net [mre_tree_nets [$block findNet clk_root]] {
+    set pins [mre_register_pins $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [mre_is_gate [$iterm getInst]]} {
+        lappend pins {*}[mre_register_pins [[[$iterm getInst] findITerm GCLK] getNet]]
+      }
+    }
+    foreach iterm $pins {
+      dict lappend trees [expr {[dict exists $below [$iterm getId]] ? "shifted" : "fixed"}] [mre_arrival $iterm]
+    }
+  }
+  dict for {tree values} $trees {
+    if {[llength $values] > 0} {
+      dict set ranges tree_$tree [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
   return $ranges
 }
 
-# The skew over ungated, gated and SRAM pins if the ungated registers and the SRAMs, which hang on
-# their tree, came later by delay.
+# The spread over all sinks if those below clk_root_regs came later by delay.
 proc mre_spread_with_delay {ranges delay} {
   set low Inf
   set high -Inf
   dict for {kind range} $ranges {
-    set shift [expr {$kind eq "gated" ? 0.0 : $delay}]
+    if {$kind ni {tree_shifted tree_fixed}} continue
+    set shift [expr {$kind eq "tree_fixed" ? 0.0 : $delay}]
     set low [expr {min($low, [lindex $range 0] + $shift)}]
     set high [expr {max($high, [lindex $range 1] + $shift)}]
   }
@@ -142,6 +179,31 @@ proc mre_skew_with_delay {ranges delay} {
 proc mre_insertion_with_delay {ranges delay} {
   return [lindex [mre_spread_with_delay $ranges $delay] 1]
 }
+
+# ROOT
+# The trunk ends in a buffer at the sinks' centroid that drives only the tree builder's own two root
+# buffers beside it (20.6 ps for no wire in run final2, runs/final3.rst). The trunk's last repeater
+# drives their net instead, over the trunk's last wire, which keeps the trunk's rule.
+set root_buffer [$block findInst clk_root_buffer]
+set root_net [$block findNet clk_root]
+if {$root_buffer eq "NULL" || $root_net eq "NULL"} {
+  error "cts_balance: no clk_root_buffer or clk_root net"
+}
+set trunk_net [[$root_buffer findITerm A] getNet]
+set trunk_output [$trunk_net getFirstOutput]
+if {$trunk_output eq "NULL" || [llength [$trunk_net getITerms]] != 2} {
+  error "cts_balance: [$trunk_net getName] is not the trunk's last wire"
+}
+[$root_buffer findITerm A] disconnect
+[$root_buffer findITerm Y] disconnect
+odb::dbInst_destroy $root_buffer
+$trunk_output disconnect
+odb::dbNet_destroy $trunk_net
+$trunk_output connect $root_net
+assign_ndr -ndr clock_trunk -net clk_root
+puts "cts_balance: clk_root driven by [[$trunk_output getInst] getName], clk_root_buffer removed"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each SRAM is clocked beside the nearest leaf of the register tree by a copy of that leaf's buffer,
@@ -183,16 +245,61 @@ foreach name $::mre_sram_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# STRAY REGISTERS
+# The tree builder hangs a few registers 40 to 90 um from their driver, one of them on a long-wire
+# buffer of an upper level; their clock pins had the worst slew at TT (59.7 ps against 60 in run
+# final2, 70.6 ps estimated at the tree stage). A register more than MRE_STRAY_DISTANCE um from its
+# driver takes its clock from the register leaf whose driver is nearest, if that is 10 um nearer.
+set leaf_drivers {}
+foreach net [mre_leaf_nets [$block findNet clk_root]] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [mre_is_buffer [$driver getInst]]} {
+    lappend leaf_drivers [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+set stray_limit [expr {$::env(MRE_STRAY_DISTANCE) * $dbu}]
+set strays 0
+foreach net [mre_tree_nets [$block findNet clk_root]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [mre_register_pins $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $stray_limit} continue
+    set best ""
+    foreach leaf $leaf_drivers {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best eq "" || $leaf_distance < [lindex $best 0]} {
+        set best [list $leaf_distance $leaf_net]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $distance - 10 * $dbu} continue
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr strays
+    puts [format "cts_balance: %s/CLK from %s, %.1f um, was %.1f um from %s" [$inst getName] \
+      [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}] \
+      [expr {$distance / double($dbu)}] [[$driver getInst] getName]]
+  }
+}
+puts "cts_balance: $strays stray registers fed from a nearer leaf"
+estimate_parasitics -placement
+
 # LATE LEAVES
+set ::mre_retap_kinds {buffer gatebuf gate}
 source $::env(MRE_FLOW)/cts_retap.tcl
 mre_report_arrivals "late leaves fed again"
 
 # BALANCE
 # The tree builder balances the gate copies' clock pins, as macro sinks, with the ungated registers,
 # so the gated registers come later by the gate's delay (24 ps on average before routing). The
-# ungated registers' tree, with the SRAMs on it, is delayed at its root by one buffer at a time
-# while that narrows the whole spread by a picosecond or more without raising the latest arrival,
-# judged with the last buffer's delay.
+# ungated registers' tree, with the SRAMs and the gate leaves fed from it (LATE LEAVES) on it, is
+# delayed at its root by one buffer at a time while that narrows the whole spread by a picosecond or
+# more without raising the latest arrival, judged by tree with the last buffer's delay.
 set ranges [mre_report_arrivals "after the tree"]
 set regs_net [$block findNet clk_root_regs]
 if {$regs_net eq "NULL"} {
