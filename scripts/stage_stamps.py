@@ -109,9 +109,11 @@ def check(results, logs):
         for path in files:
             os.utime(path, (1, 1))
         stamp_file.unlink(missing_ok=True)
-    now = time.time() - len(fresh) - 1
+    # 10 ms apart and ending now: a second apart, the oldest came before the files of a checkout made
+    # a few seconds earlier, and the flow then ran synthesis and everything after it again.
+    now = time.time() - 0.01 * len(fresh)
     for index, path in enumerate(sorted(fresh, key=lambda p: p.stat().st_mtime)):
-        os.utime(path, (now + index, now + index))
+        os.utime(path, (now + 0.01 * index, now + 0.01 * index))
 
 
 def record(name, results):
