@@ -125,10 +125,12 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_FLOW)/route_layers.tcl
 
 # ECO
-# The Vt repair after routing (eco.tcl) aims 3 ps beyond zero for setup and hold, and slows a cell
-# for hold only where its setup slack is at least 30 ps.
+# The Vt repair after routing (eco.tcl) aims 3 ps beyond zero for setup and 8 ps for hold, and slows
+# a cell for hold only where its setup slack is at least 30 ps. The flow's port budgets count from a
+# mean arrival that sat 5.9 ps after sign-off's at FF in run final3, so a port's hold path read
+# +5.4 ps here and -0.5 ps in sign-off (runs/final3.rst).
 export MRE_ECO_SETUP_MARGIN = 3
-export MRE_ECO_HOLD_MARGIN = 3
+export MRE_ECO_HOLD_MARGIN = 8
 export MRE_ECO_SETUP_GUARD = 30
 
 # FINISH
