@@ -6,10 +6,9 @@ register map are in the interface notes, and the rules behind every result in th
 specification. These notes give what the encoder core needs around the block: pins and budgets,
 clocks and resets, power, and the views that are handed over.
 
-The figures here are from run ``final2`` (commit 1340228, ``runs/final2.rst``) unless a figure
-names another run. The closed level of that run ends SIGNOFF PASS; the block is not signed off
-as a whole because the clock tree misses its insertion-delay and skew limits (below and
-``signoff/pending``).
+The figures here are from run ``final3`` (commit 0a9bac9, ``runs/final3.rst``) unless a figure
+names another run. Both levels of that run end SIGNOFF PASS, and the project's own checks pass on
+their databases.
 
 Physical
 --------
@@ -73,18 +72,19 @@ register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 ====================================== ======================== ========================
 figure                                 SS                       FF
 ====================================== ======================== ========================
-``clk`` mean register arrival          298.7 ps                 206.0 ps
-``clk`` earliest and latest sink       270.6 ps, 355.0 ps       183.6 ps, 256.7 ps
-``cfg_clk`` mean register arrival      121.8 ps                 74.4 ps
+``clk`` mean register arrival          286.4 ps                 198.7 ps
+``clk`` earliest and latest sink       262.8 ps, 321.4 ps       182.6 ps, 230.6 ps
+``cfg_clk`` mean register arrival      123.2 ps                 75.1 ps
 ====================================== ======================== ========================
 
 The table is ``make clock-arrivals`` (``scripts/clock_arrivals.tcl``) on the recovered database
 with its SPEF, over every register clock pin of each clock, the SRAMs' included (17,731 for
-``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 355.0 ps and the spread of 84.4 ps miss
-the specification's 350 ps and 80 ps. Sign-off's own figures for the port registers, against
-which the budgets count, are a mean of 277.7 ps at SS and 192.2 ps at FF, with every port
-register within 25 ps of it. The timing models give ``clk`` 237.0 ps to 328.5 ps at SS and 164.1 ps to 240.1 ps at FF (the
-test load below), as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. They
+``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 321.4 ps and the spread of 58.6 ps meet
+the specification's 350 ps and 80 ps (run ``final2``: 355.0 ps and 84.4 ps). Sign-off's own
+figures for the clock's mean arrival, against which the budgets count, are 265.9 ps at SS and
+185.2 ps at FF, with every port register within 24 ps of it. The timing models give ``clk``
+229.1 ps to 296.5 ps at SS and 163.3 ps to 215.3 ps at FF (the test load below), as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. They
 lie inside the range of the table above, which counts every sink; which sinks the model's figures
 span was not examined.
 
@@ -137,16 +137,15 @@ Power
 -----
 
 ================================================ ========================== =====================
-figure                                           run ``final2``             run ``base``
+figure                                           run ``final3``             run ``final2``
 ================================================ ========================== =====================
-power on the sustained workload, TT              76.3 mW closed (macros     75.8 mW (macros
-                                                 35.1 mW, clock 17.9 mW);   35.1 mW, clock
-                                                 76.0 mW recovered          17.6 mW)
-static IR drop, VDD and VSS                      1.35%, 1.29% (9.4 mV)      1.53%, 1.35%
-standard-cell leakage at TT before recovery      301.5 uW                   1.19 mW with the
-                                                                            macros
-standard-cell leakage at TT after recovery       276.0 uW (-8.4%)           not run
-SRAM macros' leakage at TT                       902.3 uW                   not measured apart
+power on the sustained workload, TT              76.6 mW closed (macros     76.3 mW closed,
+                                                 35.1 mW, clock 18.2 mW);   76.0 mW recovered
+                                                 76.3 mW recovered
+static IR drop, VDD and VSS                      1.32%, 1.40% (9.8 mV)      1.35%, 1.29%
+standard-cell leakage at TT before recovery      304.1 uW                   301.5 uW
+standard-cell leakage at TT after recovery       278.6 uW (-8.4%)           276.0 uW (-8.4%)
+SRAM macros' leakage at TT                       902.3 uW                   902.3 uW
 ================================================ ========================== =====================
 
 * Power is taken from the bench's sustained workload, with its activity, at TT.
@@ -221,8 +220,8 @@ Test load of the views
 ----------------------
 
 ``make integration-load`` reads the views once, as the encoder core would. This record is of the
-load of the release views, written by ``make views-write`` from the recovered database of run
-``final2`` (variant ``base_leakage``, commit 1340228). Every mode's SDC read back clean in a fresh
+load of the views written by ``make views-write`` from the recovered database of run ``final3``
+(variant ``base_leakage``, commit 0a9bac9). Every mode's SDC read back clean in a fresh
 ``sta`` session first (``make views-sdc-check``).
 
 Each corner is a session of its own (``scripts/integration_load.tcl``). It reads the ASAP7
@@ -238,8 +237,8 @@ are set against them. There are no top wires, so every port is timed at the bloc
 ================ ======================== ========================
 clock pin        SS (earliest, latest)    FF (earliest, latest)
 ================ ======================== ========================
-``clk``          237.0 ps, 328.5 ps       164.1 ps, 240.1 ps
-``cfg_clk``      75.6 ps, 94.3 ps         52.4 ps, 63.5 ps
+``clk``          229.1 ps, 296.5 ps       163.3 ps, 215.3 ps
+``cfg_clk``      75.2 ps, 95.8 ps         52.0 ps, 64.4 ps
 ================ ======================== ========================
 
 Worst slack by port group (ps):
@@ -248,25 +247,27 @@ Worst slack by port group (ps):
 group            setup   hold    setup   hold    worst hold at
                  SS      SS      FF      FF
 ================ ======= ======= ======= ======= ================================
-west in          143.7   89.6    282.5   45.6    ``luma_valid``
-west out         140.1   242.1   262.7   144.2   ``col_ready``
-north in         207.8   109.5   314.1   54.3    ``ref_req_ready``, ``ref_rsp_data``
-north out        216.8   108.4   341.2   45.5    ``ref_req_data``
-decision in      92.6    109.9   280.1   56.2    ``dec_ready``
-decision out     173.6   113.2   323.6   51.7    ``dec_data``
-field in         79.5    105.3   223.5   52.1    ``fld_ready``
-field out        110.2   110.9   251.9   45.4    ``fld_data[46]``
-register in      1840.0  50.7    1910.0  19.7    ``cfg_wdata``
-register out     1732.5  157.9   1856.1  76.4    ``cfg_rdata[3]``
-scan in, clk     267.4   35.3    346.0   36.4    ``scan_in[10]``
-scan out, clk    111.9   160.5   246.8   75.8    ``scan_out[0]``
-scan, cfg_clk    2136.3  120.1   2227.7  59.6    ``scan_in[15]``
-resets           812.5           842.7
+west in          155.7   79.7    290.2   34.8    ``vec_valid``
+west out         123.7   246.3   247.8   145.9   ``col_ready``
+north in         202.6   99.1    306.5   42.9    ``ref_rsp_data``
+north out        220.2   119.6   347.7   53.9    ``ref_req_data``
+decision in      100.1   101.2   285.9   50.1    ``dec_ready``
+decision out     168.2   115.8   321.6   55.4    ``dec_data``
+field in         68.2    84.3    219.2   39.6    ``fld_ready``
+field out        99.6    116.2   248.2   47.7    ``fld_data[46]``
+register in      1840.4  57.9    1910.5  20.8    ``cfg_wdata``
+register out     1734.9  164.4   1855.2  78.9    ``cfg_rdata``
+scan in, clk     310.6   43.8    352.1   35.1    ``scan_in[10]``, ``scan_in[4]``
+scan out, clk    121.1   190.4   255.9   101.8   ``scan_out[0]``
+scan, cfg_clk    2135.0  120.7   2226.9  59.9    ``scan_in[15]``
+resets           806.3           835.8
 ================ ======= ======= ======= ======= ================================
 
 Every group meets setup and hold at both corners. The tightest setup is ``fld_ready`` at SS
-(79.5 ps), the tightest hold ``cfg_wdata`` at FF (19.7 ps). The scan inputs, which missed hold in
+(68.2 ps), the tightest hold ``cfg_wdata`` at FF (20.8 ps). The scan inputs, which missed hold in
 run ``base``'s views, keep 35 ps now that each has its own port buffer through the chain reorder.
+The ``scan, cfg_clk`` row is the worse of that clock's input and output groups. The example path
+below is from run ``final2``'s load and was not taken again.
 In the load the block's clock pin arrives at 0 ps and the model's arcs carry the insertion delay,
 as the example path shows (SS)::
 

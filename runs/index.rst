@@ -173,6 +173,29 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final3`` (``base``, ``base_eco``)
+     - 0a9bac9 (stages to the final report made at 9a35d01, equal in content; placement and
+       before reused from ``final2``)
+     - GDS, ECO, whole sign-off run: SIGNOFF PASS
+     - +3.4 (extracted, after the ECO); -7.58 before it; -19.0 at global route
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 122,735 placed
+     - 26,368 (61%) at global route
+
+   * - ``final3`` (``base_leakage``)
+     - 0a9bac9
+     - RVT swap, GDS, whole sign-off run: SIGNOFF PASS
+     - +3.4 (extracted)
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -189,3 +212,5 @@ Records:
 * ``final1.rst``: clean runs of the committed flow cut off before routing, and the trials on late leaves
 * ``final2.rst``: the committed flow from an empty build to both sign-off verdicts, the estimate
   against extraction, the ECO's open nets and their fix, the leakage recovery
+* ``final3.rst``: the clock tree's causes and the tree-stage trials, and the committed flow again
+  from the tree to both sign-off verdicts, with the ECO's hold margin
