@@ -22,8 +22,8 @@ unit are grey. Clock tree buffers are black dots, and the clock trunk from the `
 stand at its end. Fill, decap and tap cells are not
 drawn. The routed picture from the GDS is in the run record `runs/final3.rst`.
 
-**Status: signed off (closed and recovered levels).** One `make signoff` on a clean checkout
-of commit 0a9bac9 (run `final3`) gave:
+**Status: signed off (closed and recovered levels).** One `make signoff` in a checkout
+of commit 0a9bac9 (run `final3`, tagged `v1.1`; details below and in `runs/final3.rst`) gave:
 
 * closed level (`signoff run signoff/mre.toml` on the ECO variant `base_eco`): **SIGNOFF PASS**,
   28 checks passed in every mode (`func`, `capture`, `shift`) at SS, TT and FF;
@@ -39,7 +39,9 @@ of commit 0a9bac9 (run `final3`) gave:
 The flow's stages through placement were reused, equal in content, from run `final2`'s build;
 the clock tree and everything after it were made in this run. A first attempt at commit 9a35d01
 failed sign-off on one hold path at FF (-0.5 ps, a scan input), and the run at 0a9bac9 changed
-only the ECO's hold margin, reusing the flow's stages of the first attempt (`runs/final3.rst`).
+only the ECO's hold margin, reusing the flow's stages of the first attempt. The leakage recovery's
+database was built by its own make rule beside the closed level's sign-off run, and `make signoff`
+found it up to date (`runs/final3.rst`).
 The design is flat, so the sign-off timing is its flat timing.
 The RTL was frozen at commit d72266c, and the outline with it; the one change after that, four
 register bits that are always 1 made constant in the list builder (`runs/rtlfix.rst`), changes no
