@@ -206,7 +206,7 @@ of ``runs/power1.rst``.
        5,857 and 1,108), 26,107 um2 at global route against 26,368
    * - CR7
      - Found by run ``final4``, not by the review: two BUFx12f branch buffers of the register tree
-       stand at the end of a row segment beside ``u_vec_ingest.u_strip0.u_ram`` and draw 68 uW
+       stand at the end of a row segment beside ``u_vec_ingest.u_strip1.u_ram`` and draw 68 uW
        over about 1.5 um of M1 rail, so the static drop on VSS reads 2.045% against 2%.
      - serious
      - Open: the tree stage must keep branch buffers off row ends beside macros, which needs a new

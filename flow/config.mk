@@ -120,6 +120,11 @@ export MRE_RETAP_WIRE = 0.3
 # A register more than 30 um from its clock driver is fed from the nearest register leaf
 # (cts_balance.tcl).
 export MRE_STRAY_DISTANCE = 30
+# Clock buffers of this drive and up (the branch buffers, 20 to 54 uW on the workload) stand
+# between the first and last M5 straps across their row, or at most this many um past them
+# (ROW ENDS in cts_balance.tcl).
+export MRE_ROW_END_DRIVE = 12
+export MRE_ROW_END_REACH = 0.5
 # The ungated registers' tree is delayed at its root by buffers of about this delay (cts_balance.tcl).
 export MRE_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
 export MRE_BALANCE_STEP = 14

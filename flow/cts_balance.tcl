@@ -214,6 +214,104 @@ puts "cts_balance: clk_root driven by [[$trunk_output getInst] getName], clk_roo
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ROW ENDS
+# The core grid's M5 straps stop at a macro's halo, so a row segment beside a macro may run up to a
+# strap pitch past its last strap, fed from one side only. Two BUFx12f branch buffers of the register
+# tree (51 and 17 uW on the workload) stood on such an end, 5 um past the last strap, and dropped VSS
+# by 2.045% against 2% in run final4, where the drop rose from 3.5 mV at the strap to 14.3 mV at the
+# row end; the worst drop elsewhere was 1.41%, and leaf and SRAM clock buffers of up to 23 uW on such
+# ends read 1.2% at most (runs/final4.rst). Clock buffers of drive MRE_ROW_END_DRIVE and up stand
+# between the first and the last strap of both supplies that cross their row segment, or at most
+# MRE_ROW_END_REACH um past them. This runs before the tree is balanced, and again after the last
+# legalisation of the tree stage (cts_repair.tcl).
+proc mre_drive {master} {
+  if {[regexp {^BUFx([0-9]+)} $master -> drive]} {
+    return $drive
+  }
+  return 0
+}
+# The x of the core grid's M5 straps of a supply net, with their y extent.
+proc mre_straps {net_name} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "cts_balance: no M5 straps on $net_name"
+  }
+  return $straps
+}
+proc mre_row_end_moves {{apply 1}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(MRE_ROW_END_REACH) * $dbu)}]
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
+  }
+  set straps [dict create VDD [mre_straps VDD] VSS [mre_straps VSS]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[mre_drive [$master getName]] < $::env(MRE_ROW_END_DRIVE)} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $segments $y]} {
+      error "cts_balance: [$inst getName] stands on no row at y [expr {$y / double($dbu)}] um"
+    }
+    set width [$master getWidth]
+    foreach segment [dict get $segments $y] {
+      lassign $segment low high top site
+      if {$x + $width / 2 < $low || $x + $width / 2 > $high} continue
+      # The part of the segment between the supplies' first and last straps across it.
+      set first $low
+      set last $high
+      dict for {supply list} $straps {
+        set xs {}
+        foreach strap $list {
+          lassign $strap strap_x strap_low strap_high
+          if {$strap_x >= $low && $strap_x <= $high && $strap_low <= $y && $strap_high >= $top} {
+            lappend xs $strap_x
+          }
+        }
+        if {[llength $xs] == 0} {
+          puts "cts_balance: no $supply strap across the row of [$inst getName], left in place"
+          set first ""
+          break
+        }
+        set first [expr {max($first, [tcl::mathfunc::min {*}$xs])}]
+        set last [expr {min($last, [tcl::mathfunc::max {*}$xs])}]
+      }
+      if {$first eq ""} continue
+      set left [expr {max($low, $first - $reach)}]
+      set right [expr {min($high, $last + $reach)}]
+      if {$x < $left} {
+        set new_x [expr {$low + (($left - $low + $site - 1) / $site) * $site}]
+      } elseif {$x + $width > $right} {
+        set new_x [expr {$low + (($right - $width - $low) / $site) * $site}]
+      } else {
+        continue
+      }
+      if {$apply} {
+        $inst setLocation $new_x $y
+      }
+      incr moved
+      puts [format "cts_balance: %s (%s) %s a row end, x %.2f to %.2f um, straps from %.2f to %.2f um" \
+        [$inst getName] [$master getName] [expr {$apply ? "moved from" : "still at"}] \
+        [expr {$x / double($dbu)}] [expr {$new_x / double($dbu)}] [expr {$first / double($dbu)}] \
+        [expr {$last / double($dbu)}]]
+    }
+  }
+  return $moved
+}
+puts "cts_balance: [mre_row_end_moves] clock buffers moved from row ends"
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 # Each SRAM is clocked beside the nearest leaf of the register tree by a copy of that leaf's buffer,
 # fed from the same net, so that it is clocked with the flops around it. Hung on the leaf itself,

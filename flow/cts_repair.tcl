@@ -17,6 +17,11 @@ mre_report_reference "tree stage"
 repair_timing_helper -setup -max_iterations $::env(MRE_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement
+# Legalisation may bring a strong clock buffer back to a row end (ROW ENDS in cts_balance.tcl).
+if {[mre_row_end_moves] > 0} {
+  detailed_placement
+}
+puts "cts_repair: [mre_row_end_moves 0] strong clock buffers past the straps at a row end"
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -176,7 +176,7 @@ Static drop on VSS
 
 The worst VSS node lies under ``clkbuf_5_13_0_clk_root_regs`` and ``clkbuf_3_3_0_clk_root_regs``,
 two BUFx12f branch buffers of the register tree that the tree stage placed at the east end of a
-row segment beside ``u_vec_ingest.u_strip0.u_ram``. Sign-off's ``power/instances.tsv`` gives them
+row segment beside ``u_vec_ingest.u_strip1.u_ram``. Sign-off's ``power/instances.tsv`` gives them
 51.3 uW and 17.0 uW (43.9 uW of it switching on a level-5 branch net), and ``ir/VSS.voltage.csv``
 shows the drop rising from 10.7 mV to 14.3 mV over the last 1.2 um of the rail, against a limit of
 14.0 mV. The worst VDD node is also a branch buffer (``clkbuf_5_29_0_clk_root_regs``, 1.63%).
@@ -202,7 +202,7 @@ Pictures
 --------
 
 ``make floorplan-picture FLOW_VARIANT=base_leakage FLOORPLAN_PICTURE=runs/final4_floorplan.png``
-(the README's; the VSS node lies at the east edge of ``u_vec_ingest.u_strip0.u_ram``, 142.6 um up)
+(the README's; the VSS node lies at the west edge of ``u_vec_ingest.u_strip1.u_ram``, 142.6 um up)
 and ``make picture FLOW_VARIANT=base_leakage PICTURE=runs/final4_layout.png``, the routed GDS:
 
 .. image:: final4_layout.png
