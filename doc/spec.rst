@@ -504,6 +504,10 @@ pins together: insertion delay at most 350 ps and skew at most 80 ps over every 
 root the tree builder drives the ungated flops and the clock gates' copies. After the tree is
 built:
 
+* clock buffers of BUFx12f and up (trunk, root, branch and balance buffers, and any leaf buffer
+  stepped up to that size) are moved between the first and last M5 straps that cross their row,
+  because the core grid's straps stop at a macro's halo and a row end past the last strap is fed
+  from one side only
 * the SRAM clock pins, taken off before, are each driven by a copy of the nearest leaf buffer from
   that buffer's own input net, so that each SRAM is clocked with the flops around it and adds no
   load to their leaf
