@@ -209,6 +209,75 @@ of ``runs/power1.rst``.
        stand at the end of a row segment beside ``u_vec_ingest.u_strip1.u_ram`` and draw 68 uW
        over about 1.5 um of M1 rail, so the static drop on VSS reads 2.045% against 2%.
      - serious
-     - Open: the tree stage must keep branch buffers off row ends beside macros, which needs a new
+     - The tree stage keeps clock buffers of BUFx12f and up between the first and last M5 straps
+       across their row (ROW ENDS in ``flow/cts_balance.tcl``), reviewed below.
+     - run ``final5``: sign-off's ``ir`` alone passes on the routed database, VSS 1.20% and VDD
+       1.43%; the row in ``tb/pending`` stays until a whole sign-off run passes
+
+Clock buffers at row ends
+-------------------------
+
+The row-end step was reviewed before its full run by a reviewer who had no part in it, with the
+requirements, the specification, run ``final4``'s drop and the tree-stage log of run ``final5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR8
+     - The count after the tree stage's last legalisation only prints. Legalisation put back 3 of
+       the 27 buffers (``clkbuf_regs_1_``, ``clkbuf_2_1_0_clk_root_regs``,
+       ``clkbuf_5_8_0_clk_root_regs``) by up to 0.6 um, and nothing counts again after global
        route.
-     - sign-off's ``ir`` (``tb/pending``)
+     - moderate
+     - Open. The three stand within 0.6 um of their strap, where the drop is low.
+     - tree-stage log of run ``final5`` (3 past the straps); sign-off's ``ir``
+   * - CR9
+     - The bottom and top rows are always skipped, because the VDD straps start 0.25 um above the
+       bottom row's edge and the step wants a strap to span the whole row. The trunk's BUFx12f
+       repeaters on the south edge are left in place.
+     - moderate
+     - Open. The step prints each buffer that it leaves.
+     - tree-stage log (``no VDD strap across the row of clk_trunk_0_buffer``)
+   * - CR10
+     - The reach is measured from each supply's strap to the cell's far edge, so seven channel
+       buffers that already sat over both straps moved 0.27 um for no gain in drop (0.0 to 0.1 mV
+       in a scratch analysis). These are the moves that legalisation undoes.
+     - minor
+     - None.
+     - tree-stage log of run ``final5``
+   * - CR11
+     - Drive strength stands in for current. After the move, the highest row-end clock nodes are
+       BUFx8 leaves (``clkbuf_leaf_8_clk_root``, and a leaf beside the strip1 SRAM's clock
+       buffer), about 1.35% at sign-off's scale.
+     - minor
+     - None while they stay under 2%.
+     - sign-off's ``ir`` on run ``final5``: VSS 1.20%, VDD 1.43%
+   * - CR12
+     - Twelve BUFx12f branch buffers of the register tree drive nothing, in ``final4`` and in the
+       new tree (for example ``clkbuf_5_12_0_clk_root_regs``). In ``final4`` they drew 113 uW.
+     - minor
+     - Open. The tree stage should remove branch buffers left without loads after its retaps,
+       which needs a new tree.
+     - a zero-load count on ``4_cts.odb`` (12 in run ``final5``)
+   * - CR13
+     - Global route in run ``final5`` ends at -13.96 ps against -8.92 ps in ``final4``, and adds
+       1,702 hold buffers against 1,204, after 5,226 at the tree stage against 7,112. The cause was
+       not shown.
+     - moderate
+     - None before the run. The extracted result is in the run record.
+     - run ``final5``: four hold buffers ahead of ``luma_valid``'s input buffer and -50.48 ps
+       before the ECO
+   * - CR14
+     - The specification's first wording named only branch buffers, while the step also takes
+       trunk, root and balance buffers. The flow settings give 20 to 54 uW for the moved buffers,
+       where ``clkbuf_3_3_0_clk_root_regs`` drew 17.0 uW.
+     - minor
+     - The specification names every kind. The settings' comment is left as it is until the tree
+       stage changes again, since it is part of the stage's inputs.
+     - the specification, Clock tree and timing plan

@@ -141,6 +141,9 @@ export POST_CTS_TCL = $(MRE_FLOW)/cts_repair.tcl
 # 283 pins were over it once routed (runs/base.rst).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Slew keeps 35% at global route itself (route_layers.tcl): a net of 63 loads on M2 and M3 read
+# 244 ps at FF there and 330 ps against 320 once routed, through 149 V2 vias (runs/final5.rst).
+export MRE_ROUTE_SLEW_MARGIN = 35
 export PRE_GLOBAL_ROUTE_TCL = $(MRE_FLOW)/route_layers.tcl
 
 # ECO

@@ -95,8 +95,19 @@ foreach name $violators {
 puts "eco: [llength $violators] pins over a slew limit, [llength $fast_drivers] drivers faster, [llength [mre_slew_violators]] pins over after"
 
 # SETUP
-# Cells on failing paths move to a faster Vt.
+# Cells on failing paths move to a faster Vt. The Vt move can also take another size (NAND2x1 to
+# NAND2x2 in run final5), so a resized cell takes the SLVT flavour of its own size instead.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -sequence vt_swap -setup_margin $::env(MRE_ECO_SETUP_MARGIN) -verbose
+foreach inst [$block getInsts] {
+  set old [$db findMaster [dict get $before [$inst getName]]]
+  set new [$inst getMaster]
+  if {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} continue
+  regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] _ASAP7_75t_SL fastest
+  $inst swapMaster [$db findMaster $fastest]
+  puts "eco: [$inst getName] resized to [$new getName], takes $fastest"
+}
+report_worst_slack -max
 
 # HOLD
 # Each cell of a path that misses hold, outside the clock network, moves one Vt slower (SLVT to LVT,

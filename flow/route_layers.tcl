@@ -6,6 +6,7 @@ set_routing_layers -clock M5-M7
 # resizer (0.52 ns on an inverter with 16 loads after routing, runs/base.rst). Those nets are
 # repaired here with the case analysis lifted; the flow's legalization after global route places
 # the new buffers.
+set ::env(SLEW_MARGIN) $::env(MRE_ROUTE_SLEW_MARGIN)
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design_helper

@@ -230,6 +230,18 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final5`` (``base``)
+     - 2120bc0 (placement and before from ``final4``)
+     - GDS; ECO stopped on a resized cell; sign-off ``ir`` and ``electrical`` alone: ``ir``
+       passes (VSS 1.20%), ``electrical`` fails (13 pins over 320 ps at FF)
+     - -47.05 (extracted, before the ECO); -13.96 at global route
+     - -0.39
+     - -2.85
+     - 0
+     - 0
+     - 124,204 placed
+     - 26,145 (61%) at global route
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -252,3 +264,5 @@ Records:
   tree-stage trials of the gate structure
 * ``final4.rst``: release 1.2 through both sign-off levels, the port budgets against sign-off's
   mean, the ECO's slew and hold steps, the clock power before and after, and the open VSS drop
+* ``final5.rst``: strong clock buffers kept off row ends past the grid's last strap, which
+  clears the VSS drop, and the slew and resize that stopped its ECO
