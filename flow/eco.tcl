@@ -96,18 +96,30 @@ puts "eco: [llength $violators] pins over a slew limit, [llength $fast_drivers] 
 
 # SETUP
 # Cells on failing paths move to a faster Vt. The Vt move can also take another size (NAND2x1 to
-# NAND2x2 in run final5), so a resized cell takes the SLVT flavour of its own size instead.
+# NAND2x2 in run final5), so a resized cell takes the SLVT flavour of its own size, is held, and the
+# repair runs again on the other cells of its paths, for up to three rounds.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -setup_margin $::env(MRE_ECO_SETUP_MARGIN) -verbose
-foreach inst [$block getInsts] {
-  set old [$db findMaster [dict get $before [$inst getName]]]
-  set new [$inst getMaster]
-  if {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} continue
-  regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] _ASAP7_75t_SL fastest
-  $inst swapMaster [$db findMaster $fastest]
-  puts "eco: [$inst getName] resized to [$new getName], takes $fastest"
+set held {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(MRE_ECO_SETUP_MARGIN) -verbose
+  set resized 0
+  foreach inst [$block getInsts] {
+    set old [$db findMaster [dict get $before [$inst getName]]]
+    set new [$inst getMaster]
+    if {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} continue
+    regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] _ASAP7_75t_SL fastest
+    $inst swapMaster [$db findMaster $fastest]
+    set_dont_touch [get_cells [$inst getName]]
+    lappend held [$inst getName]
+    incr resized
+    puts "eco: round $round, [$inst getName] resized to [$new getName], takes $fastest"
+  }
+  report_worst_slack -max
+  if {$resized == 0} break
 }
-report_worst_slack -max
+foreach name $held {
+  unset_dont_touch [get_cells $name]
+}
 
 # HOLD
 # Each cell of a path that misses hold, outside the clock network, moves one Vt slower (SLVT to LVT,

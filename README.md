@@ -42,6 +42,16 @@ signoff refuses, so that run and `make leakage-checks` were made again in the sa
 followed: SIGNOFF FAIL on `ir` alone, with 29 checks passed, `record` among them, since a
 release run admits no open item.
 
+The drop's cause is fixed in the tree stage: the core grid's M5 straps stop at a macro's halo,
+and the two buffers stood 5 um past the last strap of their row. The tree stage now keeps every
+clock buffer of BUFx12f and up between the first and last straps across its row. On the routed
+database of run `final5` (commit 2120bc0, `runs/final5.rst`), `signoff run --only ir,electrical`
+gives VSS 1.20% and VDD 1.43%, but `electrical` fails: one net of 63 loads reads 330.55 ps of slew
+at FF against 320 ps, and the ECO stopped on a cell that its Vt repair had resized. Global route
+now repairs slew with 35% in hand and the ECO keeps every cell's size. Run `final6` repeats the
+flow from global route with both changes; `final4` stays the best database until a whole sign-off
+run of a later one passes.
+
 Release v1.1 (tag `v1.1`, commit 0a9bac9, run `final3`) stays signed off on both levels and
 buildable from its tag.
 
@@ -90,7 +100,10 @@ Open, each with its reason in the run records:
   stage left at the end of a row segment beside a macro; they draw 68 uW over about 1.5 um of M1
   rail. No change of threshold voltage after routing can take it under 2%, so the fix is at the
   tree stage and needs a new route (`tb/pending`, `runs/final4.rst`). The worst VDD point is also
-  a branch buffer (1.63%).
+  a branch buffer (1.63%). The tree stage's fix read 1.20% on VSS in run `final5`, whose database
+  failed `electrical` instead (`runs/final5.rst`).
+* Twelve BUFx12f branch buffers of the register tree drive nothing (113 uW in `final4`), and the
+  row-end step leaves the bottom and top rows alone (`doc/design_review.rst`, CR8 to CR12).
 * The flow times `scan_en` free and sign-off each mode with it held, so the flow's hold at a scan
   input reads up to 0.7 ps worse than sign-off's; setup is equal (`runs/final4.rst`).
 * Two surviving mutants within the goals, which the bench does not catch (`doc/verification.rst`).
