@@ -250,4 +250,6 @@ Not done in this run
   no open item, and ``record`` found all 19 figures within 2% of ``runs/signoff.csv``.
 * No trial went through global route before the full run; the tree stage alone judged them.
 * CI was not run on a clean checkout of the final commit in this session; its global-placement
-  part took 10.1 minutes at 4 threads on a reused floorplan, beside a flow run.
+  part took 10.1 minutes at 4 threads on a reused floorplan, beside a flow run. CI's own run of
+  ``.ci/run`` on commit 6e2023c, from an empty build, passed in 1,061 s (17.7 minutes, against the
+  aim of 20).
