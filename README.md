@@ -48,9 +48,10 @@ clock buffer of BUFx12f and up between the first and last straps across its row.
 database of run `final5` (commit 2120bc0, `runs/final5.rst`), `signoff run --only ir,electrical`
 gives VSS 1.20% and VDD 1.43%, but `electrical` fails: one net of 63 loads reads 330.55 ps of slew
 at FF against 320 ps, and the ECO stopped on a cell that its Vt repair had resized. Global route
-now repairs slew with 35% in hand and the ECO keeps every cell's size. Run `final6` repeats the
-flow from global route with both changes; `final4` stays the best database until a whole sign-off
-run of a later one passes.
+now repairs slew with 35% in hand and the ECO keeps every cell's size. Run `final6`
+(`runs/final6.rst`) repeats the flow from global route with both changes; its ECO ends with setup
++4.13 ps at SS and hold +2.43 ps at FF, no pin over a slew limit. Its `make signoff` had not
+finished when this was written, so `final4` stays the best database with a whole sign-off run.
 
 Release v1.1 (tag `v1.1`, commit 0a9bac9, run `final3`) stays signed off on both levels and
 buildable from its tag.
