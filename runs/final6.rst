@@ -47,3 +47,46 @@ Built beside the closed level's sign-off run in the same checkout
 (``make build/flow/results/asap7/mre/base_leakage/6_final.odb``). At TT, standard-cell leakage
 falls from 288.6 uW to 262.6 uW (-9.0%), with 44,860 RVT cells of 124,610 (36.0%) and SLVT
 unchanged at 10,251 cells.
+
+Closed level
+------------
+
+``signoff run signoff/mre.toml -D variant=base_eco --record``, commit 649ecf6::
+
+    FAIL  clocks       18 of 24 items passed, 1592 s
+            fail port_skew/func/SS/clk: 0.046744 ns (at most 0.04445), u_luma.port_data[53]$_DFFE_PP_/CLK at 0.3234, mean 0.2767; 67 of 792 port registers over
+            fail port_skew/func/FF/clk: 0.050573 ns (at most 0.04445), u_luma.port_data[53]$_DFFE_PP_/CLK at 0.2418, mean 0.1912; 164 of 792 port registers over
+    PASS  ir           2 of 2 items passed, 1094 s
+    PASS  electrical   19 of 19 items passed, 686 s
+    SIGNOFF FAIL mre (not signed off): 27 passed; failed: clocks
+
+=================================== ===================== =====================
+figure                              ``final4``            ``final6``
+=================================== ===================== =====================
+setup at SS, hold at FF             +4.21 ps, +3.05 ps    +4.13 ps, +2.29 ps
+clock network power, workload, TT   11.13 mW              11.07 mW
+power, workload, TT                 69.64 mW              69.66 mW
+static drop, worst rail             2.045% (VSS)          1.42%
+clock-pin slew at TT                47.8 ps               42.9 ps
+port registers from the mean        25.4 ps               50.6 ps at FF (fails)
+``clk`` latest sink at SS           334.8 ps              348.7 ps
+=================================== ===================== =====================
+
+The drop and the slew are mended, and the clock power stays under its goal. The port registers
+of the west edge now fail: ``u_luma.port_data[53]`` is clocked 46.7 ps after the mean at SS and
+50.6 ps at FF, against 5% of the period (44.45 ps). Its leaf ``clkbuf_leaf_20_clk_root_regs``
+hangs on ``clknet_5_13_0_clk_root_regs``, a level-5 branch net of the register tree whose 33
+leaves span 4 to 172 um in x, with 55.8 fF of wire. At FF its far leaves see 230 to 241 ps of
+slew at their inputs, against 40 to 70 ps near the driver (extracted, before the ECO). In
+``final4`` the same net had 31 leaves over the same span, and the west edge stood within 25.4 ps.
+The row-end step moved that net's driver 4.8 um further from the east leaves and 4.8 um nearer
+the west ones, so the move alone does not explain 25 ps; the wire of that net was not compared
+between the two runs. The hold margin at FF, 2.29 ps, is also 0.03 ps thinner than v1.1's 2.32 ps.
+
+The fix belongs to the tree stage: a branch net that spans 170 um must be split, or its west
+leaves fed from a nearer branch. It needs a new tree, route and both sign-off runs, which did not
+fit in this session.
+
+Own checks on the closed database (``make final-checks``): ``reset_x_sim``, ``check_floorplan``
+and ``utilization`` pass. ``scan_shift_sim``, ``vt_mix`` and ``clock_tree`` and the recovered
+level's run were still running when this record was written.

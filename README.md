@@ -49,9 +49,12 @@ database of run `final5` (commit 2120bc0, `runs/final5.rst`), `signoff run --onl
 gives VSS 1.20% and VDD 1.43%, but `electrical` fails: one net of 63 loads reads 330.55 ps of slew
 at FF against 320 ps, and the ECO stopped on a cell that its Vt repair had resized. Global route
 now repairs slew with 35% in hand and the ECO keeps every cell's size. Run `final6`
-(`runs/final6.rst`) repeats the flow from global route with both changes; its ECO ends with setup
-+4.13 ps at SS and hold +2.43 ps at FF, no pin over a slew limit. Its `make signoff` had not
-finished when this was written, so `final4` stays the best database with a whole sign-off run.
+(`runs/final6.rst`) repeats the flow from global route with both changes. Its closed level
+(commit 649ecf6) passes `ir` (1.42%) and `electrical`, with clock power 11.07 mW, setup +4.13 ps
+and hold +2.29 ps, but ends **SIGNOFF FAIL** on `clocks`: the west edge's port registers are
+clocked up to 50.6 ps after the mean at FF against 44.45 ps, behind a branch net of the register
+tree that spans 170 um (`tb/pending`). Release 1.2 therefore stays unsigned, with `final4` and
+`final6` each failing one check.
 
 Release v1.1 (tag `v1.1`, commit 0a9bac9, run `final3`) stays signed off on both levels and
 buildable from its tag.
