@@ -281,3 +281,15 @@ requirements, the specification, run ``final4``'s drop and the tree-stage log of
      - The specification names every kind. The settings' comment is left as it is until the tree
        stage changes again, since it is part of the stage's inputs.
      - the specification, Clock tree and timing plan
+   * - CR15
+     - Found by run ``final6``, not by the review: the late-leaf step lets a leaf take its feed from
+       the input net of any other leaf driver within 120 um, counting 0.3 ps a um, so branch nets
+       grow to spans of 185 to 230 um (``clknet_5_13_0_clk_root_regs``: 33 leaves from 4 to
+       172 um in x). At FF the far leaves
+       of that net see 230 to 241 ps of slew at their inputs, and the west edge's port registers
+       are clocked 50.6 ps after the mean against 44.45 ps. The tree stage's estimate gave a
+       skew of 45.7 ps over every sink and did not show it.
+     - serious
+     - Open: the tree stage must bound a branch net's span, or feed far leaves from a nearer
+       branch, which needs a new tree, route and both sign-off runs.
+     - sign-off's ``clocks`` on run ``final6`` (``tb/pending``); a span count on ``4_cts.odb``

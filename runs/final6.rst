@@ -90,3 +90,13 @@ fit in this session.
 Own checks on the closed database (``make final-checks``): ``reset_x_sim``, ``check_floorplan``
 and ``utilization`` pass. ``scan_shift_sim``, ``vt_mix`` and ``clock_tree`` and the recovered
 level's run were still running when this record was written.
+
+Views and their test load
+-------------------------
+
+The views were written from the recovered database in the same checkout (``make views-write``,
+every mode's SDC read clean), and ``make integration-load`` met setup and hold in every port
+group at SS and FF. The tightest setup is ``fld_ready`` at SS (56.1 ps), the tightest hold
+``cfg_wdata[17]`` at FF (14.3 ps). ``make clock-arrivals`` gives ``clk`` at SS from 273.3 ps to
+348.7 ps (mean 297.7 ps) over 17,731 sinks. The integration notes keep ``final4``'s figures,
+since neither run is signed off.
