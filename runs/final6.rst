@@ -102,3 +102,39 @@ group at SS and FF. The tightest setup is ``fld_ready`` at SS (56.1 ps), the tig
 ``cfg_wdata[17]`` at FF (14.3 ps). ``make clock-arrivals`` gives ``clk`` at SS from 273.3 ps to
 348.7 ps (mean 297.7 ps) over 17,731 sinks. The integration notes keep ``final4``'s figures,
 since neither run is signed off.
+
+Recovered level
+---------------
+
+``signoff run signoff/mre_leakage.toml -D variant=base_leakage --record`` in the same
+``make signoff``::
+
+    SIGNOFF FAIL mre-leakage (not signed off): 28 passed; failed: clocks
+
+The port skew fails as on the closed level (the recovery changes no clock cell). Setup is
++4.14 ps at SS and hold +2.29 ps at FF, power 69.32 mW with the clock network at 11.07 mW, and the
+drop 1.40%. ``make leakage-checks`` passes: RVT 36.0%, SLVT 8.2%, and the clock tree as on the
+closed level. ``make signoff`` printed ``make signoff: closed level 1, recovered level 1 (0 is a
+pass)``. ``runs/signoff.csv`` holds both levels' figures of this run. ``signoff run --release``
+was not run, since both levels fail.
+
+Tree-stage trials on the branch spans
+-------------------------------------
+
+Two trials of the late-leaf step were made on this run's placement at the tree stage alone
+(``do-4_1_cts`` in variants of their own), judged by the estimated spread after repair and the
+largest half-perimeter of a register-tree branch net's loads:
+
+======================================== ============ ============ ==========================
+tree stage                               insertion    skew         largest branch spans
+======================================== ============ ============ ==========================
+``final6`` (reach 120 um, 0.3 ps a um)   329.4 ps     45.7 ps      230, 220, 213 um
+``t14``, ``MRE_RETAP_REACH`` = 60        339.5 ps     69.5 ps      179, 176, 161 um
+``t15``, ``MRE_RETAP_WIRE`` = 0.6        338.1 ps     72.8 ps      not measured
+======================================== ============ ============ ==========================
+
+Neither setting alone serves. A shorter reach still lets spans grow, because a leaf joins the net
+of a driver within reach and the net's other loads may lie far beyond it, and both trials raise
+the estimated spread. The next attempt has to bound the span of the net that a leaf joins, or
+buffer a branch net once its loads spread past a limit, and judge the result after extraction,
+since the tree stage's estimate missed this failure.

@@ -242,6 +242,28 @@ extracted figures are recorded separately once a routed database exists.
      - 124,204 placed
      - 26,145 (61%) at global route
 
+   * - ``final6`` (``base``, ``base_eco``)
+     - 649ecf6 (global and detailed route at 404c6ca, tree from ``final5``)
+     - GDS, ECO, whole sign-off run: SIGNOFF FAIL (``clocks``, port skew 50.6 ps at FF)
+     - +4.13 (extracted, after the ECO); -23.05 at global route
+     - 0
+     - +2.29
+     - 0
+     - 0
+     - 124,610 placed
+     - 26,180 (61%) at global route
+
+   * - ``final6`` (``base_leakage``)
+     - 649ecf6
+     - RVT swap, GDS, whole sign-off run: SIGNOFF FAIL (``clocks``)
+     - +4.14 (extracted)
+     - 0
+     - +2.29
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -266,3 +288,6 @@ Records:
   mean, the ECO's slew and hold steps, the clock power before and after, and the open VSS drop
 * ``final5.rst``: strong clock buffers kept off row ends past the grid's last strap, which
   clears the VSS drop, and the slew and resize that stopped its ECO
+* ``final6.rst``: global route with more slew in hand and the ECO keeping sizes, both sign-off
+  levels failing on the west edge's port skew behind a long register-tree branch, and two
+  tree-stage trials on branch spans
