@@ -130,7 +130,7 @@ tree stage                               insertion    skew         largest branc
 ======================================== ============ ============ ==========================
 ``final6`` (reach 120 um, 0.3 ps a um)   329.4 ps     45.7 ps      230, 220, 213 um
 ``t14``, ``MRE_RETAP_REACH`` = 60        339.5 ps     69.5 ps      179, 176, 161 um
-``t15``, ``MRE_RETAP_WIRE`` = 0.6        338.1 ps     72.8 ps      not measured
+``t15``, ``MRE_RETAP_WIRE`` = 0.6        338.1 ps     72.8 ps      258, 212, 197 um
 ======================================== ============ ============ ==========================
 
 Neither setting alone serves. A shorter reach still lets spans grow, because a leaf joins the net
