@@ -53,8 +53,10 @@ now repairs slew with 35% in hand and the ECO keeps every cell's size. Run `fina
 (commit 649ecf6) passes `ir` (1.42%) and `electrical`, with clock power 11.07 mW, setup +4.13 ps
 and hold +2.29 ps, but ends **SIGNOFF FAIL** on `clocks`: the west edge's port registers are
 clocked up to 50.6 ps after the mean at FF against 44.45 ps, behind a branch net of the register
-tree that spans 170 um (`tb/pending`). Release 1.2 therefore stays unsigned, with `final4` and
-`final6` each failing one check.
+tree that spans 170 um (`tb/pending`). The recovered level ends the same way (28 checks passed,
+RVT 36.0%, setup +4.14 ps, hold +2.29 ps), and every own check passes on both databases, the clock
+tree at 348.7 ps and 75.4 ps against 350 ps and 80 ps. Release 1.2 therefore stays unsigned, with
+`final4` and `final6` each failing one check.
 
 Release v1.1 (tag `v1.1`, commit 0a9bac9, run `final3`) stays signed off on both levels and
 buildable from its tag.
@@ -106,6 +108,11 @@ Open, each with its reason in the run records:
   tree stage and needs a new route (`tb/pending`, `runs/final4.rst`). The worst VDD point is also
   a branch buffer (1.63%). The tree stage's fix read 1.20% on VSS in run `final5`, whose database
   failed `electrical` instead (`runs/final5.rst`).
+* **Port skew of the west edge** in run `final6`: 50.6 ps at FF against 44.45 ps, at
+  `u_luma.port_data[53]`, whose leaf hangs on a register-tree branch net with 33 leaves over
+  170 um. The late-leaf step lets branch nets grow to such spans, and the tree stage's estimate
+  does not show the delay that their wires add (`runs/final6.rst`, CR15). Final6's hold margin at
+  FF, 2.29 ps, is also 0.03 ps thinner than v1.1's.
 * Twelve BUFx12f branch buffers of the register tree drive nothing (113 uW in `final4`), and the
   row-end step leaves the bottom and top rows alone (`doc/design_review.rst`, CR8 to CR12).
 * The flow times `scan_en` free and sign-off each mode with it held, so the flow's hold at a scan
