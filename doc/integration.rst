@@ -153,8 +153,9 @@ SRAM macros' leakage at TT                       902.3 uW                   902.
 * Power is taken from the bench's sustained workload, with its activity, at TT.
 * The drop is the block's own, fed at its M9 pins, against the specification's 2% per rail. In
   run ``final4`` the worst VSS point lies at two branch buffers of the clock tree at the end of a
-  row segment beside the strip buffer ``u_vec_ingest.u_strip1.u_ram`` (77.3 x 142.6 um); the
-  block is not signed off until a new route moves them.
+  row segment beside the strip buffer ``u_vec_ingest.u_strip1.u_ram`` (77.3 x 142.6 um). Run
+  ``final6``, whose tree keeps such buffers between the grid's straps, reads 1.42%, but fails the
+  west edge's port skew instead (``runs/final6.rst``), so the block is not signed off yet.
   The encoder core's grid adds its own drop to it, so the block's figure is its share of the
   budget and the rest is left to the levels above.
 * Leakage before and after recovery comes from the same tool, activity and parasitics, by Vt
