@@ -145,7 +145,7 @@ module mre #(
   logic          lst_valid;
   logic          lst_ready;
   logic [1:0]    lst_level;
-  motion_t [4:0] lst_cand;
+  candidate_t [4:0] lst_cand;
 
   mre_field u_field (
     .clk          (clk),

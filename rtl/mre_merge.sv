@@ -18,7 +18,7 @@ module mre_merge
   output logic            lst_valid,
   input  logic            lst_ready,
   output logic [1:0]      lst_level,
-  output motion_t [4:0]   lst_cand,
+  output candidate_t [4:0] lst_cand,
 
   input  logic [3:0]      slot_ready,
   output logic            copy_req,
@@ -136,7 +136,7 @@ module mre_merge
   // TEMPORAL CANDIDATES
   logic        temporal_valid;
   logic [5:0]  temporal_tag;           // half, record index
-  logic [58:0] temporal_entry;
+  logic [66:0] temporal_entry;
 
   mre_merge_temporal u_temporal (
     .clk            (clk),
@@ -170,7 +170,7 @@ module mre_merge
   end
 
   // COLLOCATED BUFFER
-  logic [58:0] col_store [2][20];      // nonintra, pf1, pf0, mvx0, mvy0, mvx1, mvy1
+  logic [66:0] col_store [2][20];      // nonintra, pf1, pf0, mvx0, mvy0, mvx1, mvy1
 
   for (genvar h = 0; h < 2; h++) begin : g_col_half
     for (genvar r = 0; r < 20; r++) begin : g_col_record
@@ -183,7 +183,7 @@ module mre_merge
         .gclk    (gclk)
       );
 
-      logic [58:0] entry;
+      logic [66:0] entry;
 
       always_ff @(posedge gclk) begin
         entry <= temporal_entry;
@@ -496,25 +496,25 @@ module mre_merge
   logic [4:0]  t_centre_index;
   logic [39:0] t_select;               // one-hot over both halves
   logic        t_any;
-  motion_t     t_record;
+  candidate_t  t_record;
   logic        t_found;
   logic [9:0]  br_gx;
   logic [9:0]  br_gy;
   logic        t_br_nonintra;
   logic        t_centre_nonintra;
-  logic [57:0] t_entry;
+  logic [65:0] t_entry;
   logic [4:0]  t_chosen;
 
   assign br_gx = {1'b0, list_x, 4'd0} + 10'(pu_x_right);
   assign br_gy = {1'b0, list_y, 4'd0} + 10'(pu_y_down);
-  assign t_br_nonintra = col_store[list_half][t_br_index][58];
+  assign t_br_nonintra = col_store[list_half][t_br_index][66];
   assign t_chosen = (t_bottom_right & t_br_nonintra) ? t_br_index : t_centre_index;
-  assign t_centre_nonintra = col_store[list_half][t_centre_index][58];
+  assign t_centre_nonintra = col_store[list_half][t_centre_index][66];
   always_comb begin
     t_entry = '0;
     for (int h = 0; h < 2; h++) begin
       for (int r = 0; r < 20; r++) begin
-        t_entry = t_entry | (col_store[h][r][57:0] & {58{t_select[20 * h + r]}});
+        t_entry = t_entry | (col_store[h][r][65:0] & {66{t_select[20 * h + r]}});
       end
     end
   end
@@ -530,13 +530,13 @@ module mre_merge
       t_any <= (t_bottom_right & t_br_nonintra) | t_centre_nonintra;
     end
     if (issue_active && (issue_slot == 3'd2)) begin
-      t_record <= {2'b00, t_entry[57:56], 4'd0, t_entry[55:0]};
-      t_found <= tmvp & t_any & (t_entry[57] | t_entry[56]);
+      t_record <= {t_entry[65:64], 4'd0, t_entry[63:0]};
+      t_found <= tmvp & t_any & (t_entry[65] | t_entry[64]);
     end
   end
 
   // CANDIDATE APPEND
-  motion_t [4:0] w1;
+  candidate_t [4:0] w1;
   logic [2:0]  count;
   logic        av_a1;
   logic        av_b1;
@@ -545,7 +545,8 @@ module mre_merge
 
   logic        ap_valid;
   logic [2:0]  ap_slot;
-  motion_t     new_record;
+  candidate_t  new_record;
+  candidate_t  nb_candidate;
   logic        new_uses;
   logic        new_av;
   logic [2:0]  base;
@@ -557,12 +558,13 @@ module mre_merge
 
   assign ap_valid = tag_valid[3];
   assign ap_slot = tag_slot[3];
-  assign new_record = (ap_slot == 3'd5) ? t_record : nb_record;
+  assign nb_candidate = widen(nb_record);
+  assign new_record = (ap_slot == 3'd5) ? t_record : nb_candidate;
   assign new_uses = nb_record.pf0 | nb_record.pf1;
   assign new_av = tag_av[3] & new_uses;
   assign base = (ap_slot == 3'd0) ? 3'd0 : count;
-  assign same_a1 = (nb_record[61:0] == w1[0][61:0]);
-  assign same_b1 = (nb_record[61:0] == (b1_slot ? w1[1][61:0] : w1[0][61:0]));
+  assign same_a1 = (nb_candidate == w1[0]);
+  assign same_b1 = (nb_candidate == (b1_slot ? w1[1] : w1[0]));
 
   always_comb begin
     case (ap_slot)
@@ -598,7 +600,7 @@ module mre_merge
       .gclk    (gclk)
     );
 
-    motion_t entry;
+    candidate_t entry;
 
     always_ff @(posedge gclk) begin
       entry <= new_record;
@@ -750,10 +752,10 @@ module mre_merge
   end
 
   // LIST ASSEMBLY
-  motion_t       first_combined;
-  motion_t       second_combined;
-  motion_t [4:0] zero_record;
-  motion_t [4:0] assembled;
+  candidate_t       first_combined;
+  candidate_t       second_combined;
+  candidate_t [4:0] zero_record;
+  candidate_t [4:0] assembled;
 
   always_comb begin
     first_combined = '0;
@@ -778,18 +780,18 @@ module mre_merge
 
   always_comb begin
     for (int s = 0; s < 5; s++) begin
-      zero_record[s] = {2'b00, f2_both, 1'b1, f2_both ? f2_zero_ref[s] : 2'd0, f2_zero_ref[s], 56'd0};
-      assembled[s] = (w1[s] & {64{f2_original[s]}})
-                   | (first_combined & {64{f2_first[s]}})
-                   | (second_combined & {64{f2_second[s]}})
-                   | (zero_record[s] & {64{f2_zero[s]}});
+      zero_record[s] = {f2_both, 1'b1, f2_both ? f2_zero_ref[s] : 2'd0, f2_zero_ref[s], 64'd0};
+      assembled[s] = (w1[s] & {70{f2_original[s]}})
+                   | (first_combined & {70{f2_first[s]}})
+                   | (second_combined & {70{f2_second[s]}})
+                   | (zero_record[s] & {70{f2_zero[s]}});
     end
   end
 
   // LIST OUTPUT
   logic          lst_valid_q;
   logic          out_clk;
-  motion_t [4:0] out_cand;
+  candidate_t [4:0] out_cand;
   logic [1:0]    out_level;
 
   assign out_load = f2_pending & (~lst_valid_q | lst_ready);

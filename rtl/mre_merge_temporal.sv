@@ -13,7 +13,7 @@ module mre_merge_temporal (
   input  logic [5:0]   in_tag,
   output logic         out_valid,
   output logic [5:0]   out_tag,
-  output logic [58:0]  out_entry        // nonintra, pf1, pf0, mvx0, mvy0, mvx1, mvy1
+  output logic [66:0]  out_entry        // nonintra, pf1, pf0, mvx0, mvy0, mvx1, mvy1
 );
 
   // TX TABLE
@@ -279,13 +279,13 @@ module mre_merge_temporal (
     endcase
   endfunction
 
-  function automatic logic [13:0] clip14(input logic signed [20:0] value);
-    if (value > 21'sd8191) begin
-      clip14 = 14'h1FFF;
-    end else if (value < -21'sd8192) begin
-      clip14 = 14'h2000;
+  function automatic logic [15:0] clip16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      clip16 = 16'h7FFF;
+    end else if (value < -21'sd32768) begin
+      clip16 = 16'h8000;
     end else begin
-      clip14 = value[13:0];
+      clip16 = value[15:0];
     end
   endfunction
 
@@ -336,8 +336,10 @@ module mre_merge_temporal (
 
   assign pass_list = rec_pass[1];
   assign use0 = rec_list0[40];
-  assign use1 = rec_list1[40] & rec_b_slice;
-  assign pick1 = (use0 & use1) ? (rec_no_backward ? pass_list : rec_col_from_l0) : use1;
+  // The collocated picture of a P picture can be a B picture, so list 1 of its records is
+  // used as in a B picture, with col_from_l0 taken as 1.
+  assign use1 = rec_list1[40];
+  assign pick1 = (use0 & use1) ? (rec_no_backward ? pass_list : (rec_col_from_l0 | ~rec_b_slice)) : use1;
   assign picked = pick1 ? rec_list1[39:0] : rec_list0[39:0];
   assign td = picked[39:32];
   assign tb = pass_list ? rec_tb1 : rec_tb0;
@@ -501,24 +503,24 @@ module mre_merge_temporal (
   logic signed [28:0]  py_rounded;
   logic signed [20:0]  px_scaled;
   logic signed [20:0]  py_scaled;
-  logic [13:0]         mvx_out;
-  logic [13:0]         mvy_out;
+  logic [15:0]         mvx_out;
+  logic [15:0]         mvy_out;
 
   assign px_rounded = {d_px_high, 8'd0} + 29'(d_px_low) + 29'sd127 + 29'(d_x_negative);
   assign py_rounded = {d_py_high, 8'd0} + 29'(d_py_low) + 29'sd127 + 29'(d_y_negative);
   assign px_scaled = 21'(px_rounded >>> 8);
   assign py_scaled = 21'(py_rounded >>> 8);
-  assign mvx_out = d_bypass ? clip14(21'(d_mvx)) : clip14(px_scaled);
-  assign mvy_out = d_bypass ? clip14(21'(d_mvy)) : clip14(py_scaled);
+  assign mvx_out = d_bypass ? d_mvx : clip16(px_scaled);
+  assign mvy_out = d_bypass ? d_mvy : clip16(py_scaled);
 
   logic         e_valid;
   logic         e_list;
   logic         e_found;
   logic         e_nonintra;
-  logic [27:0]  e_mv;
+  logic [31:0]  e_mv;
   logic [5:0]   e_tag;
   logic         hold_found;
-  logic [27:0]  hold_mv;
+  logic [31:0]  hold_mv;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -532,7 +534,7 @@ module mre_merge_temporal (
     e_list <= d_list;
     e_found <= d_found;
     e_nonintra <= d_nonintra;
-    e_mv <= d_found ? {mvx_out, mvy_out} : 28'd0;
+    e_mv <= d_found ? {mvx_out, mvy_out} : 32'd0;
     e_tag <= d_tag;
   end
 

@@ -16,6 +16,30 @@ package mre_pkg;
     logic [13:0] mvy1;
   } motion_t;
 
+  // MERGE CANDIDATE
+  // A list entry keeps the temporal vector's 16 bits, which a record cannot hold.
+  typedef struct packed {
+    logic        pf1;
+    logic        pf0;
+    logic [1:0]  ref1;
+    logic [1:0]  ref0;
+    logic [15:0] mvx0;
+    logic [15:0] mvy0;
+    logic [15:0] mvx1;
+    logic [15:0] mvy1;
+  } candidate_t;
+
+  function automatic candidate_t widen(input motion_t record);
+    widen.pf1 = record.pf1;
+    widen.pf0 = record.pf0;
+    widen.ref1 = record.ref1;
+    widen.ref0 = record.ref0;
+    widen.mvx0 = 16'($signed(record.mvx0));
+    widen.mvy0 = 16'($signed(record.mvy0));
+    widen.mvx1 = 16'($signed(record.mvx1));
+    widen.mvy1 = 16'($signed(record.mvy1));
+  endfunction
+
   // PICTURE PARAMETERS
   typedef struct packed {
     logic [11:0]     width;        // target pixels, multiple of 8

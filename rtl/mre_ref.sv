@@ -12,7 +12,7 @@ module mre_ref
   input  logic            lst_valid,
   output logic            lst_ready,
   input  logic [1:0]      lst_level,
-  input  motion_t [4:0]   lst_cand,
+  input  candidate_t [4:0] lst_cand,
 
   input  logic [1:0][6:0] resident,
 
@@ -31,6 +31,8 @@ module mre_ref
   output logic            ev_beat_buffered,
   output logic            ev_stall
 );
+
+  localparam int READY_DELAY = 2;
 
   typedef struct packed {
     logic        pf1;
@@ -72,6 +74,8 @@ module mre_ref
   logic          req_last_of_level;
   logic          req_last;
   logic          position_ready;
+  logic [READY_DELAY-1:0][1:0][6:0] resident_late;
+  logic [6:0]    ready_blocks;
   logic          credit_ok;
   logic          gen_header;
   logic          gen_request;
@@ -98,13 +102,18 @@ module mre_ref
   logic          take;
 
   // Integer motion: rounded half away from zero from quarter-pel, limited to 12 bits.
-  function automatic logic [11:0] integer_mv(input logic [13:0] mv);
-    logic [14:0] biased;
-    biased = {mv[13], mv} + (mv[13] ? 15'd1 : 15'd2);
-    if (~biased[14] & biased[13]) begin
+  function automatic logic [11:0] integer_mv(input logic [15:0] mv);
+    logic [16:0] biased;
+    logic [14:0] whole;
+    biased = {mv[15], mv} + (mv[15] ? 17'd1 : 17'd2);
+    whole = biased[16:2];
+    if (~whole[14] & (whole[13:11] != 3'b000)) begin
       return 12'h7ff;
     end
-    return biased[13:2];
+    if (whole[14] & (whole[13:11] != 3'b111)) begin
+      return 12'h800;
+    end
+    return whole[11:0];
   endfunction
 
   // PICTURE POSITION
@@ -202,11 +211,30 @@ module mre_ref
     assign slot_request[l] = list;
   end
 
+  // BLOCK READINESS
+  // A block counts as ready three cycles after it is resident, when its fetch into the SAD
+  // array's block register can have ended, so that a beat returned one cycle after its
+  // request finds the block there. The count only grows until the CTU's last request,
+  // because the luma buffer is freed, and can take a later CTU, once block 63 is fetched.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resident_late <= '0;
+      ready_blocks <= 7'd0;
+    end else begin
+      resident_late <= {resident_late[READY_DELAY-2:0], resident};
+      if (gen_request & req_last) begin
+        ready_blocks <= 7'd0;
+      end else if (resident_late[READY_DELAY-1][ctu_parity] > ready_blocks) begin
+        ready_blocks <= resident_late[READY_DELAY-1][ctu_parity];
+      end
+    end
+  end
+
   // REQUEST ORDER
-  // A header opens each CTU. A position starts once its block is in the luma buffer and
-  // its three lists are here, and each request needs two free credits and an empty buffer.
+  // A header opens each CTU. A position starts once its block is ready and its three lists
+  // are here, and each request needs two free credits and an empty buffer.
   assign req_first = (req_level == 2'd0) & (req_cand == 3'd0);
-  assign position_ready = ~req_first | ((&slot_valid) & (resident[ctu_parity] > {1'b0, req_pos}));
+  assign position_ready = ~req_first | ((&slot_valid) & (ready_blocks > {1'b0, req_pos}));
   assign credit_ok = (outstanding <= 7'(REF_CREDITS - 2)) | (take & (outstanding == 7'(REF_CREDITS - 1)));
   assign gen_header = header_due & cursor_valid & ~skid_valid;
   assign gen_request = ~header_due & ~skid_valid & position_ready & (buf_count == 7'd0) & credit_ok;
