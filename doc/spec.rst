@@ -56,15 +56,18 @@ lambda              12     cost of one merge-index bin, in SAD units
 poc_l0[i], poc_l1[i] 8     current POC minus the POC of reference ``i`` of the list, signed
 =================== ====== ===================================================================
 
-In a P picture the list 1 fields of every input record are ignored, source and collocated
-records alike, ``pf1`` included, so a record that uses only list 1 counts as intra there.
+In a P picture the list 1 fields of every source record are ignored, ``pf1`` included, so a
+source record that uses only list 1 counts as intra there. Collocated records keep both lists
+in every picture (see Merge list).
 
 Motion records
 --------------
 
-Source records, scaled field records and merge candidates use one 64-bit layout. A list that is
-not used (``pfX = 0``) has its reference index and vector at zero in every record that the
-engine writes. Vectors are in quarter-pel, two's complement.
+Source records, scaled field records and spatial merge candidates use one 64-bit layout. The
+temporal candidate, and each part of a combined pair taken from it, carries the 16-bit
+vectors of the temporal derivation instead. A list that is not used (``pfX = 0``) has its
+reference index and vector at zero in every record that the engine writes. Vectors are in
+quarter-pel, two's complement.
 
 ======== ========= =============================================
 bits     field     meaning
@@ -220,13 +223,14 @@ B2     (xP - 1, yP - 1)           not A1 nor B1 available with the same motion, 
 Temporal candidate, when ``tmvp`` is set. The collocated records come one per 16x16 block
 (see below). The bottom-right position ``(xP + nP, yP + nP)`` is used when
 ``yP div 64 = (yP + nP) div 64`` and it lies inside the picture, and the record of the 16x16
-block holding it is not intra. Otherwise the centre ``(xP + nP/2, yP + nP/2)`` is used. If
+block holding it is not intra (it uses a list). Otherwise the centre ``(xP + nP/2, yP + nP/2)`` is used. If
 that record is intra too, there is no temporal candidate. For target list ``X`` (list 0 in a P
-picture, both in a B picture) the collocated vector is chosen so:
+picture, both in a B picture) the collocated vector is chosen so, in a P picture as in a B
+picture:
 
 * if the record uses one list, that list
 * if it uses both, list ``X`` when ``no_backward`` is set, otherwise list ``N`` with ``N`` =
-  ``col_from_l0``
+  ``col_from_l0``, which is taken as 1 in a P picture whatever the register holds
 
 A chosen list whose ``td`` is 0 counts as not used, and the record's other list is not taken
 instead. Only an intra record sends the search from the bottom-right position to the centre.
@@ -237,8 +241,9 @@ taken as it is when ``td = tb``, and otherwise scaled:
 * ``dsf = clip3(-4096, 4095, (tb * tx + 32) >> 6)``
 * ``mv = clip3(-32768, 32767, sign(dsf * mvCol) * ((|dsf * mvCol| + 127) >> 8))``
 
-and in both cases then limited to the record's range, ``clip3(-8192, 8191, mv)``. The candidate uses list
-``X`` with reference index 0 where a vector was found, and is added when it uses a list.
+The temporal vector keeps these 16 bits wherever the list uses it, in the combined pairs'
+compare included. The candidate uses list ``X`` with reference index 0 where a vector was
+found, and is added when it uses a list.
 
 Combined bi-predictive candidates, in a B picture only. With ``n`` candidates after the
 temporal one and ``1 < n < 5``, the pairs

@@ -228,6 +228,15 @@ def smoke():
     return [make_picture(rng, params, extreme=0.15)]
 
 
+def single():
+    """One CTU, so that a CTU that stops before its end is the last of the stream."""
+    rng = random.Random(151)
+    params = Params(width=64, height=64, ratio_x=16384, ratio_y=16384, b_slice=0, tmvp=0,
+                    col_from_l0=0, no_backward=0, num_ref_l0=1, num_ref_l1=1, lambda_=0,
+                    poc_l0=(1, 2, 3, 4), poc_l1=(-1, -2, -3, -4))
+    return [make_picture(rng, params)]
+
+
 def workload():
     rng = random.Random(202)
     params = Params(width=256, height=128, ratio_x=ratio(1.5), ratio_y=ratio(1.5), b_slice=1,
@@ -290,7 +299,54 @@ def temporal():
                                      mvx1=311, mvy1=-97)
     for index in range(len(picture.collocated) - 1):
         picture.collocated[index + 1][8] = picture.collocated[index][16 + 2]
-    return [picture]
+    return [picture, collocated_list1(), long_temporal(), collocated_p()]
+
+
+def collocated_list1():
+    """P picture whose only inter collocated record, at (32, 32), uses list 1 alone."""
+    rng = random.Random(611)
+    params = Params(width=64, height=64, ratio_x=16384, ratio_y=16384, b_slice=0, tmvp=1,
+                    col_from_l0=0, no_backward=0, num_ref_l0=1, num_ref_l1=1, lambda_=0,
+                    poc_l0=(2, 2, 3, 4), poc_l1=(-1, -2, -3, -4))
+    source = SourceField(*source_size(params))
+    records = [Collocated() for _ in range(model.COLLOCATED_PER_CTU)]
+    records[10] = Collocated(used1=1, td1=4, mvx1=40, mvy1=-24)
+    field = model.picture_field(params, source)
+    return Picture(params=params, source=source, luma=luma_ctus(rng, params, field),
+                   collocated=[records])
+
+
+def long_temporal():
+    """B picture with one picture on both lists: list 1 sources at (8191, 0) and list 0
+    collocated records at (9000, 0), so the combined pair differs only beyond 14 bits."""
+    rng = random.Random(612)
+    params = Params(width=64, height=64, ratio_x=16384, ratio_y=16384, b_slice=1, tmvp=1,
+                    col_from_l0=0, no_backward=0, num_ref_l0=1, num_ref_l1=1, lambda_=0,
+                    poc_l0=(4, 2, 3, 4), poc_l1=(4, -2, -3, -4))
+    source = SourceField(*source_size(params))
+    for row in range(source.rows):
+        for column in range(source.columns):
+            source.set(column, row, Motion.from_lists(None, (0, 8191, 0)))
+    records = [Collocated(used0=1, td0=4, mvx0=9000, mvy0=0)
+               for _ in range(model.COLLOCATED_PER_CTU)]
+    field = model.picture_field(params, source)
+    return Picture(params=params, source=source, luma=luma_ctus(rng, params, field),
+                   collocated=[records])
+
+
+def collocated_p():
+    """P picture with col_from_l0 clear in the register and mostly bi-predictive collocated
+    records, which must still give their list 1."""
+    rng = random.Random(613)
+    params = Params(width=128, height=64, ratio_x=ratio(1.25), ratio_y=ratio(1.25), b_slice=0,
+                    tmvp=1, col_from_l0=0, no_backward=0, num_ref_l0=2, num_ref_l1=1,
+                    lambda_=12, poc_l0=(2, 5, 0, 0), poc_l1=(-1, -3, 0, 0))
+    picture = make_picture(rng, params)
+    kinds = ("intra", "l0", "l1", "l1", "bi", "bi")
+    grid = [[random_collocated(rng, params, kinds) for _ in range(4 * params.ctu_columns)]
+            for _ in range(4 * params.ctu_rows)]
+    picture.collocated = collocated_streams(rng, params, grid)
+    return picture
 
 
 def wide():
@@ -340,6 +396,7 @@ def tall():
 
 CASES = {
     "smoke": smoke,
+    "single": single,
     "workload": workload,
     "ratios": ratios,
     "edges": edges,

@@ -431,20 +431,19 @@ def collocated_record(records, x, y):
     return records[4 * (y // 16) + x // 16]
 
 
-def collocated_uses(params, record, lst):
-    # List 1 fields of every input record are ignored in a P picture.
-    return record.uses(lst) and (lst == 0 or params.b_slice)
-
-
 def collocated_is_intra(params, record):
-    return not (collocated_uses(params, record, 0) or collocated_uses(params, record, 1))
+    return not (record.uses(0) or record.uses(1))
 
 
 def collocated_list(params, record, target_list):
-    use0 = collocated_uses(params, record, 0)
-    use1 = collocated_uses(params, record, 1)
+    # The collocated picture of a P picture can be a B picture, so its records keep list 1,
+    # and collocated_from_l0_flag is absent there and inferred as 1.
+    use0 = record.uses(0)
+    use1 = record.uses(1)
     if use0 and use1:
-        return target_list if params.no_backward else params.col_from_l0
+        if params.no_backward:
+            return target_list
+        return params.col_from_l0 if params.b_slice else 1
     if use0:
         return 0
     if use1:
@@ -478,7 +477,7 @@ def temporal_vector(params, record, target_list):
     if td != tb:
         mvx = temporal_scale(mvx, td, tb)
         mvy = temporal_scale(mvy, td, tb)
-    return clip3(-8192, 8191, mvx), clip3(-8192, 8191, mvy)
+    return mvx, mvy
 
 
 def temporal_position(params, records, cx, cy, x, y, size):

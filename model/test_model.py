@@ -4,6 +4,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import mre_model as model
 from mre_model import INTRA, Collocated, Motion, Params, SourceField
 
@@ -109,13 +110,40 @@ def test_temporal_bottom_right_and_centre():
     assert last == Motion.from_lists((0, 5, 6), (0, -5, -6))
 
 
-def test_temporal_td_zero_and_clip():
+def test_temporal_td_zero_and_width():
     picture = params(tmvp=1, poc_l0=(1, 2, 0, 0))
     records = [Collocated() for _ in range(20)]
     records[5] = Collocated(used0=1, td0=0, mvx0=9, mvy0=9)
     assert model.temporal_candidate(picture, records, 0, 0, 16, 16, 8) is None
+    # td = tb keeps the 16-bit vector, scaling clips to 16 bits
     records[5] = Collocated(used0=1, td0=1, mvx0=30000, mvy0=-30000)
-    assert model.temporal_candidate(picture, records, 0, 0, 16, 16, 8) == l0(0, 8191, -8192)
+    assert model.temporal_candidate(picture, records, 0, 0, 16, 16, 8) == l0(0, 30000, -30000)
+    records[5] = Collocated(used0=1, td0=2, mvx0=30000, mvy0=-9000)
+    assert model.temporal_candidate(params(tmvp=1, poc_l0=(4, 2, 0, 0)), records, 0, 0, 16, 16, 8) \
+        == l0(0, 32767, -18000)
+
+
+def test_collocated_list1_in_p_picture():
+    picture = params(tmvp=1, col_from_l0=0, poc_l0=(2, 2, 3, 4))
+    records = [Collocated() for _ in range(20)]
+    records[10] = Collocated(used1=1, td1=4, mvx1=40, mvy1=-24)
+    # a list 1 record at the bottom-right (32, 32) is not intra, so the centre is not read
+    records[5] = Collocated(used0=1, td0=2, mvx0=8, mvy0=8)
+    assert model.temporal_candidate(picture, records, 0, 0, 0, 0, 32) == l0(0, 20, -12)
+
+
+def test_collocated_both_lists_in_p_picture():
+    records = [Collocated() for _ in range(20)]
+    records[5] = Collocated(used0=1, td0=1, mvx0=5, mvy0=6, used1=1, td1=1, mvx1=-7, mvy1=3)
+    for register in (0, 1):
+        picture = params(tmvp=1, col_from_l0=register, poc_l0=(1, 2, 0, 0))
+        assert model.temporal_candidate(picture, records, 0, 0, 16, 16, 8) == l0(0, -7, 3)
+    backward = params(tmvp=1, col_from_l0=0, no_backward=1, poc_l0=(1, 2, 0, 0))
+    assert model.temporal_candidate(backward, records, 0, 0, 16, 16, 8) == l0(0, 5, 6)
+    # the B picture still follows the register
+    b_picture = params(tmvp=1, b_slice=1, col_from_l0=0, poc_l0=(1, 2, 0, 0), poc_l1=(1, 2, 0, 0))
+    assert model.temporal_candidate(b_picture, records, 0, 0, 16, 16, 8) == \
+        Motion.from_lists((0, 5, 6), (0, 5, 6))
 
 
 # SPATIAL CANDIDATES
@@ -169,6 +197,26 @@ def test_combined_same_poc_and_vector_skipped():
     assert model.combined_candidates(low_delay, [c0, c1]) == []
     assert model.combined_candidates(params(b_slice=1), [c0, c1]) == [
         Motion.from_lists((0, 5, 5), (0, 5, 5))]
+
+
+def test_combined_compares_full_temporal_vectors():
+    picture = params(b_slice=1, num_ref_l1=1, poc_l0=(4, 2, 3, 4), poc_l1=(4, -2, -3, -4))
+    spatial = Motion.from_lists(None, (0, 8191, 0))
+    temporal = Motion.from_lists((0, 9000, 0), (0, 9000, 0))
+    assert model.combined_candidates(picture, [spatial, temporal]) == [
+        Motion.from_lists((0, 9000, 0), (0, 8191, 0))]
+
+
+# CASES OF THE TEMPORAL RUN
+
+def test_collocated_list1_case():
+    requests = model.run_picture(gen_cases.collocated_list1())["req"]
+    assert requests[1] == 0x0080005FFD000000
+
+
+def test_long_temporal_case():
+    requests = model.run_picture(gen_cases.long_temporal())["req"]
+    assert requests[28] == 0x03807FF0007FF000
 
 
 # REQUESTS, CACHE AND DECISION
