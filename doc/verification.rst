@@ -25,12 +25,15 @@ run                 case         covers
                                  written while the first runs
 ``edges``           edges        partial CTUs at 200 x 120, ratio 1.37 x 1.81, inside flags, cache at 96
 ``neighbours``      neighbours   two CTU rows at 1.0, 1.5, 2.0, boundary records that differ, B2 taken
-``temporal``        temporal     bottom-right collocated position in the next CTU
-``backpressure``    ratios       ``dec_ready`` low for 1 to 70 cycles, ``fld_ready`` at random
+``temporal``        temporal     bottom-right collocated position in the next CTU, then three
+                                 short pictures on the collocated list choice and vector width
+``backpressure``    ratios,      ``dec_ready`` low for 1 to 70 cycles, ``fld_ready`` at random,
+                    single       then the request stall tests
 ``reset_core``      ratios       ``rst_n`` at 104 cycles twice with beats outstanding, cache at 96
 ``reset_phases``    temporal     each reset at ten phases of its clock with every valid high
 ``reset_cfg``       smoke        ``cfg_rst_n`` alone in each handshake, both resets from a random state
-``counters``        smoke        every register, snapshot while running, drops while a commit waits
+``counters``        smoke,       every register, snapshot while running, drops while a commit waits,
+                    single       then the slow luma tests
 ``tall``            tall         17 CTU rows, every ``td`` value, clipped scale factors
 ``wide``            wide         1,984 pixels wide, one CTU row
 =================== ============ ===================================================================
@@ -38,6 +41,40 @@ run                 case         covers
 Every run checks that no ready or valid output is high in a cycle in which its logic is in
 reset, that no output arrives beyond the expected count, that valid and data hold until a
 transfer, and that the engine never has more than 64 beats requested and not returned.
+
+The temporal case ends with three short pictures on the temporal candidate:
+
+* a 64 x 64 P picture with ``tmvp`` set and every record intra, but for the collocated record at
+  (32, 32), which uses list 1 alone with ``td`` 4 and vector (40, -24). Its request 1 must be
+  the temporal candidate ``0080005ffd000000``.
+* a 64 x 64 B picture whose lists hold the same picture, with list 1 source records at
+  (8191, 0) and list 0 collocated records at (9000, 0). Request 28, candidate 2 of the 8x8 PU
+  at (8, 0), must be the combined pair ``03807ff0007ff000``.
+* a 128 x 64 P picture with ``col_from_l0`` clear and mostly list 1 and bi-predictive collocated
+  records, which must give their list 1.
+
+Stream tests
+------------
+
+The stream tests run the ``single`` case (one 64 x 64 P picture) after a core reset, with every
+stream open except the one under test and with results checked against the model as in any
+run. The CTU is the last of the stream, so a requester that never qualifies a position stops
+for good. If the case has not ended within 8,000 cycles (12,000 for the slowest), the test
+reports the request and result where the CTU stopped, with CORE_STATE and PU_COUNT, resets
+the core and lets the run go on.
+
+In the ``backpressure`` run, with a cache at 60 cycles:
+
+* ``ref_req_ready`` is low for 60 cycles from the cycle after request 930 of the CTU (the last of
+  position 61, counting from 1 after the header) transfers.
+* ``ref_req_ready`` is high one cycle in five.
+* ``ref_req_ready`` is always high and ``dec_ready`` is low for 500 cycles from the cycle after
+  request 885 transfers. The SAD array must have stalled.
+
+In the ``counters`` run, ``luma_valid`` is high one cycle in 16 and the cache returns the first
+beat 1, 2 and 3 cycles after the request transfers, in three tests. With ``dec_ready`` high, the
+decision latency must stay within 12 cycles, and a snapshot after the picture must read
+BUF_BEATS 0 and STALLS 0.
 
 Results
 -------

@@ -13,6 +13,8 @@ module mre_tb;
   localparam int FLD_DEPTH    = 256 * MAX_CTUS;
 
   localparam int RESULTS_PER_CTU = 84;
+  localparam int REQUESTS_PER_CTU = 961;
+  localparam int LATENCY_BOUND   = 12;
   localparam int BEATS_PER_CTU   = 1920;
   localparam int CREDITS         = 64;
   localparam int BEAT_RING       = 4096;
@@ -90,6 +92,12 @@ module mre_tb;
   int    req_percent = 100;
   bit    dec_hold_low = 1'b0;
   bit    second_picture_late = 1'b0;
+  int    req_every = 1;             // ref_req_ready high one cycle in this many
+  int    luma_every = 1;            // luma offered one cycle in this many
+  int    req_pause_at = 0;          // ref_req_ready low after this request of a CTU
+  int    req_pause_length = 60;
+  int    dec_stall_at = 0;          // dec_ready low after this request of a CTU
+  int    dec_stall_length = 500;
   longint cycle_limit = 0;
 
   // CASE DATA
@@ -169,6 +177,8 @@ module mre_tb;
 
   longint luma_fill_start = -1;
   bit     luma_fill_steady = 1'b0;
+  int     req_pause_left = 0;
+  int     dec_stall_left = 0;
   int     fld_hold_at = -1;         // fld_ready stays low once this many records have left
 
   int     errors = 0;
@@ -207,6 +217,12 @@ module mre_tb;
     errors++;
     if (errors <= shown_errors) $display("ERROR at cycle %0d: %s", cycle, text);
     if (errors == shown_errors + 1) $display("further errors are counted, not shown");
+  endtask
+
+  // shown whatever the count before
+  task automatic flag_always(input string text);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, text);
   endtask
 
   task automatic finish_run();
@@ -404,6 +420,8 @@ module mre_tb;
     req_pending = 1'b0;
     dec_pending = 1'b0;
     fld_pending = 1'b0;
+    req_pause_left = 0;
+    dec_stall_left = 0;
   endtask
 
   task automatic check_reset_outputs();
@@ -429,7 +447,12 @@ module mre_tb;
     if (req_ptr >= total_req) begin
       flag($sformatf("request %0d beyond the %0d expected: %h", req_ptr, total_req, ref_req_data));
     end else if (ref_req_data !== req_mem[req_ptr % case_req]) begin
-      flag($sformatf("request %0d is %h, expected %h", req_ptr, ref_req_data, req_mem[req_ptr % case_req]));
+      flag($sformatf("request %0d (CTU %0d, request %0d) is %h, expected %h", req_ptr, req_ptr / REQUESTS_PER_CTU,
+                     req_ptr % REQUESTS_PER_CTU, ref_req_data, req_mem[req_ptr % case_req]));
+    end
+    if (!ref_req_data[63]) begin
+      if (req_ptr % REQUESTS_PER_CTU == req_pause_at) req_pause_left = req_pause_length;
+      if (req_ptr % REQUESTS_PER_CTU == dec_stall_at) dec_stall_left = dec_stall_length;
     end
     req_ptr++;
     if (!ref_req_data[63]) begin
@@ -509,7 +532,7 @@ module mre_tb;
   endtask
 
   task automatic take_inputs();
-    if (source_mode != 0) luma_fill_steady = 1'b0;
+    if (source_mode != 0 || luma_every > 1) luma_fill_steady = 1'b0;
     if (luma_fill_start < 0 && luma_valid) luma_fill_start = cycle;
     if (vec_valid && vec_ready) begin
       vec_ptr++;
@@ -525,6 +548,10 @@ module mre_tb;
 
   function automatic bit next_dec_ready();
     if (dec_hold_low) return 1'b0;
+    if (dec_stall_left > 0) begin
+      dec_stall_left--;
+      return 1'b0;
+    end
     case (dec_mode)
       1: begin
         // ready dropped for 1 to 70 cycles; in heavy stretches it comes back for one or two
@@ -577,9 +604,10 @@ module mre_tb;
     luma_shown <= luma_ptr;
     col_shown <= col_ptr;
     vec_valid <= (vec_valid && !vec_ready && !core_in_reset) || offer(total_vec - vec_ptr, vec_gate());
-    luma_valid <= (luma_valid && !luma_ready && !core_in_reset) || offer(total_luma - luma_ptr, luma_gate());
+    luma_valid <= (luma_valid && !luma_ready && !core_in_reset) || offer(total_luma - luma_ptr, luma_gate() && cycle % luma_every == 0);
     col_valid <= (col_valid && !col_ready && !core_in_reset) || offer(total_col - col_ptr, 1'b1);
-    ref_req_ready <= reset_acted && chance(req_percent);
+    ref_req_ready <= reset_acted && chance(req_percent) && req_pause_left == 0 && cycle % req_every == 0;
+    if (req_pause_left > 0) req_pause_left--;
     fld_ready <= (fld_hold_at < 0 || fld_ptr < fld_hold_at) && chance(fld_percent);
     dec_ready <= next_dec_ready();
   end
@@ -921,6 +949,7 @@ module mre_tb;
     $display("BUF_BEATS %0d, STALLS %0d", held[3], held[4]);
     if (held[4] == 0) flag("the SAD array never stalled, so the back-pressure did not reach it");
     if (held[3] == 0) flag("no return beat was buffered under back-pressure");
+    stream_tests_requests();
   endtask
 
   // CORE RESET IN MID-TRAFFIC
@@ -1240,6 +1269,89 @@ module mre_tb;
       flag($sformatf("final snapshot CORE_STATE %h CTU_COUNT %0d PU_COUNT %0d, expected 0, %0d, %0d",
                      held[0], held[1], held[2], total_ctus, total_dec));
     $display("BUF_BEATS %0d, STALLS %0d", held[3], held[4]);
+    stream_tests_luma();
+  endtask
+
+  // STREAM TESTS
+  // Each one runs the single case after a core reset, with every other stream open. The CTU is
+  // the last of the stream, so a requester that loses a position stops for good. The test then
+  // reports where it stopped and resets the core, and the run goes on.
+  task automatic open_streams();
+    source_mode = 0;
+    dec_mode = 0;
+    fld_percent = 100;
+    req_percent = 100;
+    round_trip = 60;
+    req_every = 1;
+    luma_every = 1;
+    req_pause_at = 0;
+    dec_stall_at = 0;
+  endtask
+
+  task automatic stream_test(input string what, input int limit, output bit ended);
+    longint start;
+    core_reset(0.4);
+    repeats = 1;
+    case_name = "single";
+    load_case();
+    worst_latency = -1;
+    latency_kept = 1'b1;
+    $display("%s", what);
+    start = cycle;
+    start_pictures();
+    while (!case_done() && cycle - start < limit) @(posedge clk);
+    ended = case_done();
+    traffic_expected = 1'b0;
+    if (ended) return;
+
+    snapshot();
+    flag_always($sformatf("%s: the CTU stopped at request %0d of %0d and result %0d of %0d for %0d cycles, CORE_STATE %0h, PU_COUNT %0d",
+                   what, req_ptr > 0 ? req_ptr - 1 : 0, REQUESTS_PER_CTU - 1, dec_ptr, RESULTS_PER_CTU,
+                   limit, held[0], held[2]));
+    core_reset(0.7);
+  endtask
+
+  // request and result stalls near the end of a CTU
+  task automatic stream_tests_requests();
+    bit ended;
+
+    open_streams();
+    req_pause_at = 930;
+    stream_test("ref_req_ready low for 60 cycles after request 930", 8000, ended);
+
+    open_streams();
+    req_every = 5;
+    stream_test("ref_req_ready high one cycle in five", 12000, ended);
+
+    open_streams();
+    dec_stall_at = 885;
+    stream_test("dec_ready low for 500 cycles after request 885", 8000, ended);
+    if (ended) begin
+      snapshot();
+      $display("BUF_BEATS %0d, STALLS %0d", held[3], held[4]);
+      if (held[4] == 0) flag_always("the SAD array never stalled in the 500 cycles without dec_ready");
+    end
+  endtask
+
+  // slow luma with fast caches
+  task automatic stream_tests_luma();
+    bit ended;
+    for (int delay = 1; delay <= 3; delay++) begin
+      open_streams();
+      luma_every = 16;
+      round_trip = delay + 1;
+      stream_test($sformatf("luma one cycle in 16, first return beat %0d cycles after its request", delay),
+                  10000, ended);
+      if (!ended) continue;
+      snapshot();
+      $display("decision latency %0d, BUF_BEATS %0d, STALLS %0d", worst_latency, held[3], held[4]);
+      if (!latency_kept || worst_latency < 0) flag_always("no decision latency was measured");
+      else if (worst_latency > LATENCY_BOUND)
+        flag_always($sformatf("decision latency %0d cycles with luma one cycle in 16 and a %0d-cycle cache, over %0d",
+                       worst_latency, delay, LATENCY_BOUND));
+      if (held[3] != 0) flag_always($sformatf("%0d return beats were buffered with dec_ready high", held[3]));
+      if (held[4] != 0) flag_always($sformatf("the SAD array stalled %0d cycles with dec_ready high", held[4]));
+    end
   endtask
 
   task automatic run_test(string test);
