@@ -133,6 +133,9 @@ Streams
 * The sender of ``vec_`` sends each strip's source region as the specification derives it from
   the ratio, with blocks outside the source picture as intra records.
 * The collocated stream carries 20 records per CTU, the last four from the CTU to the right.
+* Each input stream may be sent independently of the others, and a CTU's results need no input
+  of a later CTU, so a CTU's three streams may also be sent one after another. Holding one stream
+  back for another stream's beats of a later CTU can stall the engine for good.
 * The reference return has no ready. The engine never has more than 64 beats outstanding.
 
 Power

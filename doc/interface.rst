@@ -138,7 +138,7 @@ address  name        access fields
                             [6:4] num_ref_l0, [10:8] num_ref_l1, [27:16] lambda
 0x001C   POC_L0      RW     [8i+7:8i] poc_l0[i], i = 0 to 3
 0x0020   POC_L1      RW     [8i+7:8i] poc_l1[i]
-0x0040   CORE_STATE  RO     snapshot: [1:0] set holds a picture, [2] engine busy
+0x0040   CORE_STATE  RO     snapshot: [1:0] set holds a picture, [2] engine busy: [0] or [1] set
 0x0044   CTU_COUNT   RO     snapshot: CTUs whose last result has left
 0x0048   PU_COUNT    RO     snapshot: results that have left
 0x004C   BUF_BEATS   RO     snapshot: return beats written to the reference buffer
@@ -174,18 +174,22 @@ case                                                outcome
 staging write while a picture runs                  allowed: the running picture uses its own set
 staging write while a commit is busy                dropped, STATUS[2] set
 commit while the next set holds a picture           waits, STATUS[0] stays set until the set is free
-commit and snapshot in one write                    both are done; the ack waits for the snapshot
+commit and snapshot in one write                    both are done; the ack waits for the snapshot,
+                                                    which may show that commit's set free or taken
 CTRL[2] and a new drop in the same cycle            the bit stays set
 return beat while ``rst_n`` holds                   dropped
 ``rst_n`` during a commit already seen by the core  the commit's set is discarded with the others
 ``rst_n`` released with a commit or snapshot        acknowledged without action, so the holding
 request high                                        registers keep their last contents
-``cfg_rst_n`` during a commit                       done if the core had copied it, else dropped
+``cfg_rst_n`` during a commit                       done if the core had copied it, else dropped; a
+                                                    dropped commit takes no set
 back-pressure on ``dec_``                           the SAD array stalls, beats in flight are buffered,
                                                     nothing is lost
 back-pressure on ``fld_``                           the field unit holds the quadrant, its slot is not
                                                     released, and the scaler waits for it
-``vec_``, ``luma_``, ``col_`` data offered early    taken only as far as buffers allow, by ready
+``vec_``, ``luma_``, ``col_`` data offered early    taken only as far as buffers allow, by ready;
+                                                    before the picture's commit only ``luma_`` is
+                                                    taken
 =================================================== =====================================================
 
 Resets
@@ -205,7 +209,8 @@ cfg_rst_n    8 ``cfg_clk`` cycles, ``clk``        ``cfg_ack`` low, commit and sn
 Each reset's effect starts at the second edge of its own clock after the pin falls and ends at
 the second edge after it rises. No port accepts a transfer in a cycle in which the logic behind
 it is in reset, and the first access after a reset may come in the first cycle after its effect
-ends.
+ends. An access still requested when the effect of ``cfg_rst_n`` ends is carried out then, also
+one that was acknowledged before the reset.
 
 The senders restart their streams at the beginning of a picture after ``rst_n``. The reference
 cache answers within 96 cycles, so every beat of a request made before ``rst_n`` arrives while

@@ -35,7 +35,8 @@ Q2.14, from 16,384 (1:1) to 32,768 (2:1).
 
 A picture's parameters (the table below) are written into staging registers on ``cfg_clk``
 and committed into one of two parameter sets in the core domain. Commits go to set 0, 1, 0, 1
-and so on, and pictures are processed in the same order, so picture ``k`` uses set ``k mod 2``.
+and so on, counted from the last ``rst_n``, and pictures are processed in the same order, so
+picture ``k`` uses set ``k mod 2``.
 A commit into a set waits until the set is free. A set is free after reset and again once the
 last result and the last field quadrant of its picture have left the engine. A picture starts
 as soon as its set holds a committed picture, so software can load picture ``k+1`` while
@@ -347,9 +348,12 @@ apart, so their results never meet at the output. The bench measures the latency
 Throughput
 ----------
 
-In the sustained workload, with luma and vectors delivered no earlier than the engine takes
-them, ``dec_ready`` high and a cache at a 60-cycle round trip, the engine takes at most 2,048
-cycles per CTU in the steady state, measured between the first results of consecutive CTUs.
+In the sustained workload, with the luma of a CTU offered once the last result of the CTU before
+has left and then no faster than one 8x8 block (four beats) in 28 cycles, the vectors of each
+quadrant offered once the 32x32 result of that quadrant of the CTU before has left, the collocated
+records offered in every cycle, ``ref_req_ready``, ``fld_ready`` and ``dec_ready`` high and a cache
+at a 60-cycle round trip, the engine takes at most 2,048 cycles per CTU in the steady state,
+measured between the first results of consecutive CTUs.
 Under back-pressure on ``dec_`` neither the throughput nor the latency bound is claimed, but no
 beat is lost, repeated or overwritten.
 
@@ -358,6 +362,12 @@ Clocks
 
 ``clk`` runs at 889 ps and ``cfg_clk`` at 4.0 ns. They are asynchronous. In scan shift both run
 at 10 ns. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+
+Neither clock runs faster than its period above. The function, the reset lengths and the
+handshakes hold while ``clk``'s period is below 1.5 times ``cfg_clk``'s, so with ``cfg_clk`` at
+4.0 ns ``clk`` may be as slow as 6.0 ns: ``cfg_rst_n`` drops the commit and snapshot requests
+9 ``cfg_clk`` cycles before the first access can act, the core drops its acknowledges within
+4 ``clk`` cycles of that and the configuration side sees it within 3 ``cfg_clk`` cycles.
 
 The domains cross at three places, each a request and acknowledge pair of two-flop
 synchronizers with held data:
@@ -398,7 +408,7 @@ streams from its beginning. The configuration domain keeps working during ``rst_
 
 ``cfg_rst_n`` must be low for at least 8 ``cfg_clk`` cycles with ``clk`` running. While it holds,
 ``cfg_ack`` is low, the commit and snapshot requests are low and the sticky status bits clear.
-The staging and holding registers keep their contents. A commit that the core has already copied stands; any other is dropped.
+The staging and holding registers keep their contents. A commit that the core has already copied stands; any other is dropped and takes no set.
 The core domain keeps working.
 
 Scan and clock gating
