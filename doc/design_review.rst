@@ -33,9 +33,11 @@ First review
      - A SAD stall with about 60 beats in flight costs two round trips and breaks both the
        2,048-cycle budget and the 12-cycle latency.
      - serious
-     - Requests for a position go out only when its luma block is resident and its lists are
-       built, so the array stalls only under ``dec_`` back-pressure.
-     - ``test=workload`` (cycles per CTU, latency), ``test=backpressure``
+     - Requests for a position go out only when its lists are built and its luma block has
+       been resident for three cycles, the time its fetch into the block register takes, so
+       the array stalls only under ``dec_`` back-pressure and no beat is buffered without it.
+     - ``test=workload`` (cycles per CTU, latency), ``test=backpressure`` (stream tests),
+       ``test=counters`` (slow luma with a cache of 1 to 3 cycles)
    * - DR3
      - Stale return beats after a lone ``rst_n``: the cache keeps answering for up to a round
        trip and the beats are taken as new candidates or overflow the buffer.

@@ -320,13 +320,15 @@ column ``i mod 8`` and row ``4b + i div 8``. For a bi-predictive candidate the c
 rounded average of the two lists' blocks.
 
 The return has no ready. The engine never has more than 64 beats requested and not yet taken by
-the SAD array, which is the reference buffer's capacity. It issues a position's requests only
-when its three lists are built and its current block has been in the luma buffer for three
-cycles, by when the block is in the SAD array's block register or follows one whose beats come
-first, and no request while the reference buffer holds beats. A beat that arrives while the SAD
-array can take it passes to the operand register and is not written. Without back-pressure on
-``dec_`` every beat arrives when the array can take it, at any round trip. Beats that arrive
-while the array is stalled are written to the buffer, and the array drains the buffer before it takes the stream
+the SAD array, which is the reference buffer's capacity. A position's requests start once its
+three lists are built and its current block has been in the luma buffer for three cycles, and
+no request is issued while the reference buffer holds beats. The three cycles cover the block's
+fetch into the SAD array's block register, so a beat returned in the cycle after its request
+finds the block loaded. If the fetch waits for an earlier position to free the register, that
+position's beats arrive first. Without back-pressure on ``dec_`` every beat therefore arrives
+when the array can take it, at any round trip. A beat that arrives while the array can take it
+passes to the operand register and is not written. Beats that arrive while the array is stalled
+are written to the buffer, and the array drains the buffer before it takes the stream
 again. A write has priority over a read in the same cycle. The array stalls only when the result
 FIFO is nearly full under back-pressure on ``dec_``.
 

@@ -94,7 +94,7 @@ database, with scan_en and scan_mode at 0, the scan outputs not compared, and 7 
 points (``u_merge.f2_first`` and ``f2_second`` bits) resting on 20,000 random cycles rather than a
 proof.
 
-Two mutants survive. Neither can be seen at the ports:
+Three mutants survive. None can be seen at the ports:
 
 * ``mre_scaler.sv``, the case match of component 2 in the record assembly inverted. With
   ``SCALER_LANES`` = 2 the single divider delivers components 0 to 3 in consecutive cycles,
@@ -103,6 +103,9 @@ Two mutants survive. Neither can be seen at the ports:
 * ``mre_luma.sv``, the reset of the held-beat flag removed. A beat held in reset is written
   once into address 0 of buffer 0, which is not counted as resident, and the first beat after
   the reset overwrites it before any fetch.
+* ``mre_merge_temporal.sv``, bit 3 of the lower clip value (-32,768) inverted, which gives
+  -32,760. A temporal vector clipped there becomes an integer vector of -2,048 either way, and
+  the combined pairs compare it only with spatial vectors, which lie within -8,192 to 8,191.
 
 Not covered by the bench
 ------------------------

@@ -1290,6 +1290,11 @@ module mre_tb;
 
   task automatic stream_test(input string what, input int limit, output bit ended);
     longint start;
+    // The input streams stay closed through the reset, because the case is loaded at a clock
+    // edge and its data must not change under a valid beat.
+    total_vec = 0;
+    total_luma = 0;
+    total_col = 0;
     core_reset(0.4);
     repeats = 1;
     case_name = "single";
