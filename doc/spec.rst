@@ -43,19 +43,19 @@ as soon as its set holds a committed picture, so software can load picture ``k+1
 picture ``k`` runs, and no drain is needed between pictures. Each unit follows the pictures
 in order and counts the CTUs of each picture from its width and height.
 
-=================== ====== ===================================================================
-parameter           bits   meaning
-=================== ====== ===================================================================
-width, height       12     target picture size in pixels
-ratio_x, ratio_y    16     source over target per axis, Q2.14
-b_slice             1      1 for a B picture, 0 for a P picture
-tmvp                1      temporal candidate enabled
-col_from_l0         1      HEVC ``collocated_from_l0_flag``
-no_backward         1      HEVC ``NoBackwardPredFlag`` (no reference follows the picture)
-num_ref_l0, _l1     3      active references per list, 1 to 4
-lambda              12     cost of one merge-index bin, in SAD units
-poc_l0[i], poc_l1[i] 8     current POC minus the POC of reference ``i`` of the list, signed
-=================== ====== ===================================================================
+==================== ====== ===================================================================
+parameter            bits   meaning
+==================== ====== ===================================================================
+width, height        12     target picture size in pixels
+ratio_x, ratio_y     16     source over target per axis, Q2.14
+b_slice              1      1 for a B picture, 0 for a P picture
+tmvp                 1      temporal candidate enabled
+col_from_l0          1      HEVC ``collocated_from_l0_flag``
+no_backward          1      HEVC ``NoBackwardPredFlag`` (no reference follows the picture)
+num_ref_l0, _l1      3      active references per list, 1 to 4
+lambda               12     cost of one merge-index bin, in SAD units
+poc_l0[i], poc_l1[i] 8      current POC minus the POC of reference ``i`` of the list, signed
+==================== ====== ===================================================================
 
 In a P picture the list 1 fields of every source record are ignored, ``pf1`` included, so a
 source record that uses only list 1 counts as intra there. Collocated records keep both lists
