@@ -457,7 +457,7 @@ unit             does                                                  memories
 ================ ===================================================== ==========================
 mre_vec_ingest   writes source strips into the strip buffer not read   two 256 x 128, ping-pong
 mre_scaler       area-weighted scaling of each target block            reads the strip buffers
-mre_field        CTU field slots, neighbour stores, ``fld_`` output     256 x 64 field, 256 x 128
+mre_field        CTU field slots, neighbour stores, ``fld_`` output    256 x 64 field, 256 x 128
                                                                        above row
 mre_merge        merge lists, collocated records                       20 records per CTU, two
                                                                        CTUs
