@@ -357,12 +357,12 @@ apart, so their results never meet at the output. The bench measures the latency
 Throughput
 ----------
 
-In the sustained workload, with the luma of a CTU offered once the last result of the CTU before
-has left and then no faster than one 8x8 block (four beats) in 28 cycles, the vectors of each
-quadrant offered once the 32x32 result of that quadrant of the CTU before has left, the collocated
-records offered in every cycle, ``ref_req_ready``, ``fld_ready`` and ``dec_ready`` high and a cache
-at a 60-cycle round trip, the engine takes at most 2,048 cycles per CTU in the steady state,
-measured between the first results of consecutive CTUs.
+The sustained workload offers a CTU's luma once the CTU before has given its last result, no
+faster than one 8x8 block (four beats) in 28 cycles, a quadrant's vectors once the same quadrant
+of the CTU before has given its 32x32 result, and the collocated records in every cycle, with
+``ref_req_ready``, ``fld_ready`` and ``dec_ready`` high and a cache at a 60-cycle round trip. The
+engine then takes at most 2,048 cycles per CTU in the steady state, measured between the first
+results of consecutive CTUs.
 Under back-pressure on ``dec_`` neither the throughput nor the latency bound is claimed, but no
 beat is lost, repeated or overwritten.
 
