@@ -1,7 +1,7 @@
 Runs
 ====
 
-RTL freeze: commit d72266c, and the outline is fixed with it (the specification, Floorplan). The one later change to ``rtl/`` makes four register bits of the list builder that are always 1 constant, with ``rtlfix.rst`` as its written reason; it changes no function.
+RTL freeze: commit d72266c, and the outline is fixed with it (the specification, Floorplan). Two later changes to ``rtl/`` have a written reason each: ``rtlfix.rst`` makes four register bits of the list builder that are always 1 constant and changes no function; ``rtlfix2.rst`` mends the request readiness and the temporal candidate (four faults), from run ``final9`` on.
 
 Each run is an ORFS flow variant (``FLOW_VARIANT``) built by the Makefile from the commit
 named. Timing is at SS (``WC`` libraries) with the flow's placement parasitics; sign-off's
@@ -273,6 +273,8 @@ Records:
 * ``cts2.rst``: clock gates as leaf drivers, scan chains by clock leaf, trials on the gate groups
 * ``base.rst``: the first whole flow and sign-off run, with the RTL frozen at d72266c
 * ``rtlfix.rst``: register names kept through synthesis for the rtl check
+* ``rtlfix2.rst``: request readiness near the end of a CTU and with slow luma, and the temporal
+  candidate's list in P pictures and its 16-bit vector
 * ``clean1.rst``: the committed flow from an empty build, stopped at global route
 * ``cts3.rst``: tree trials on the clean placement
 * ``eco1.rst``: the repair after routing, with a new route and by threshold voltage
