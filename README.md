@@ -21,6 +21,14 @@ Clock tree buffers are black dots, and the clock trunk from the `clk` port to `c
 black line with its repeaters as squares. Fill, decap and tap cells are not drawn. The routed
 picture from the GDS is in the run record `runs/final4.rst`.
 
+**Status of main: the RTL has changed since release 1.2 and is not yet signed off.** Four faults
+found at the ports are mended in the RTL, the model, the specification and the bench
+(`runs/rtlfix2.rst`): a hang before position 63 when the request stream pauses in position 62,
+beats buffered and a decision latency of up to 24 cycles with slow luma and a fast cache, and
+the temporal candidate's list in P pictures and its 16-bit vector. `make test` passes on the
+changed RTL (1,999 cycles per CTU, latency 11). Its layout is run `final9` (`runs/final9.rst`);
+every figure below is of release 1.2's RTL and layout until that run is recorded.
+
 **Status of release 1.2: signed off on both levels.** The clock network's power is down from
 18.16 mW to 10.84 mW on the workload at TT (-40.3%, goal at most 14.5 mW), and the total from
 76.59 mW to 69.29 mW, with setup and hold margins wider than v1.1's. Run `final8`
