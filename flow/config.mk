@@ -166,6 +166,10 @@ export MRE_REFERENCE_TOLERANCE = clk 1 cfg_clk 5
 # wires, so every register over the limit at TT is taken.
 export MRE_ECO_PIN_SLEW = 60
 export MRE_ECO_PIN_DISTANCE = 30
+# A port register more than this many ps from the mean clock arrival at SS or FF moves its leaf
+# buffer one Vt step at a time (eco.tcl). The specification allows 5% of the period (44.45 ps) at
+# every corner, and the flow does not time the typical one.
+export MRE_ECO_PORT_SKEW = 44
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MRE_FLOW)/final_layers.tcl

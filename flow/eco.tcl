@@ -94,6 +94,107 @@ foreach name $violators {
 }
 puts "eco: [llength $violators] pins over a slew limit, [llength $fast_drivers] drivers faster, [llength [mre_slew_violators]] pins over after"
 
+# PORT REGISTERS
+# A register on a port path whose clock arrives more than MRE_ECO_PORT_SKEW ps from the mean at a
+# corner has its leaf buffer moved one Vt step, slower for an early register and faster for a late
+# one, while the step brings it nearer the mean and leaves every port register on that leaf within
+# the limit. A Vt step keeps the buffer's outline and wires. In run final9 the register
+# u_decide.ev_pu_done came 51.7 ps before the mean at SS, against the specification's 44.45 ps.
+proc mre_port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_.*)$} [get_name $port]]} continue
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set found [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {$pin ne ""} {
+      dict set found [get_full_name $cell] [list $pin [sta::sta_to_db_inst $cell]]
+    }
+  }
+  return $found
+}
+proc mre_offsets {pin corners} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk]} {
+    return {}
+  }
+  set offsets {}
+  dict for {corner seconds} [dict get $arrivals clk] {
+    lappend offsets [expr {[sta::time_sta_ui $seconds] - [dict get $corners $corner]}]
+  }
+  return $offsets
+}
+proc mre_worst_offset {pins corners} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach offset [mre_offsets $pin $corners] {
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  return $worst
+}
+set port_limit $::env(MRE_ECO_PORT_SKEW)
+set means [dict create]
+foreach corner $::env(CORNERS) {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
+set port_registers [mre_port_registers]
+set port_insts [dict create]
+dict for {name entry} $port_registers {
+  dict set port_insts [[lindex $entry 1] getName] [lindex $entry 0]
+}
+set port_moves 0
+dict for {name entry} $port_registers {
+  lassign $entry pin inst
+  set worst [mre_worst_offset [list $pin] $means]
+  if {abs($worst) <= $port_limit} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set leaf [[$clock_net getFirstOutput] getInst]
+  set steps [expr {$worst < 0 ? {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} : {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}}]
+  set neighbours {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $port_insts [[$iterm getInst] getName]]} {
+      lappend neighbours [dict get $port_insts [[$iterm getInst] getName]]
+    }
+  }
+  while {abs($worst) > $port_limit} {
+    set master [[$leaf getMaster] getName]
+    set next [string map $steps $master]
+    if {$next eq $master || ![string match BUF* $master]} {
+      puts "eco: port register $name, leaf [$leaf getName] ($master) has no step"
+      break
+    }
+    $leaf swapMaster [$db findMaster $next]
+    set after [mre_worst_offset [list $pin] $means]
+    set others [mre_worst_offset $neighbours $means]
+    if {abs($after) >= abs($worst) || abs($others) > max($port_limit, abs($after))} {
+      puts [format "eco: port register %s, leaf %s to %s gives %+.1f ps, its leaf's others %+.1f ps, undone" \
+        $name [$leaf getName] $next $after $others]
+      $leaf swapMaster [$db findMaster $master]
+      break
+    }
+    puts [format "eco: port register %s %+.1f ps off the mean, leaf %s from %s to %s, now %+.1f ps" \
+      $name $worst [$leaf getName] $master $next $after]
+    set worst $after
+    incr port_moves
+  }
+  if {abs($worst) > $port_limit} {
+    puts [format "eco: port register %s stays %+.1f ps off the mean" $name $worst]
+  }
+}
+puts "eco: [dict size $port_registers] port registers, $port_moves leaf buffer steps"
+
 # SETUP
 # Cells on failing paths move to a faster Vt. The Vt move can also take another size (NAND2x1 to
 # NAND2x2 in run final5), so a resized cell takes the SLVT flavour of its own size, is held, and the
