@@ -3,7 +3,10 @@ final9: the layout of the changed RTL
 
 The RTL of ``rtlfix2.rst`` (commit b001787) went through the whole flow from synthesis with the
 flow and its settings as in ``final8``: ``make eco NUM_CORES=12`` in a clean checkout, with
-``build/`` a link to an empty cache folder, so every stage ran afresh.
+``build/`` a link to an empty cache folder, so every stage ran afresh. ``make signoff
+NUM_CORES=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` then ran in a clean checkout of 8c9a563,
+whose stage stamps found every stage up to date (attempt 1), and again in one of 514f737 after
+the ECO took a port-register step (attempt 2).
 
 Flow, stage by stage
 --------------------
@@ -21,6 +24,12 @@ clock tree          16.2     120 gates, 380 copies, 2,504 leaf buffers; after re
 global route        44.6     0 overflow, 913,989 um; setup repair to -38.69 ps (660
                              endpoints, worst ``u_scaler.sum[276]``), 1,041 hold buffers;
                              26,541 um2 (61%)
+detailed route      62.8     0 violations after 6 passes (33,217, 4,280, 3,069, 120, 2, 2,
+                             0); peak 41.5 GB
+final report, GDS   7        worst setup -18.22 ps at SS in the stock report
+ECO pin step        2        no register over 60 ps behind a macro, nothing moved
+ECO (Vt)            5        56 cells faster for setup (-18.22 to +4.07 ps), 21 slower for
+                             hold (+3.01 ps), 77 cells changed
 =================== ======== ==============================================================
 
 The tree
@@ -37,3 +46,33 @@ below the trunk, over an 80 um wire (29 ps). The gates tree reaches the east edg
 197 ps. The late-leaf passes (``cts_retap.tcl``) still moved 78 leaves in their fifth and last
 pass and kept 57, and the balance step inserted no buffer, because the late group sits on the
 tree that it would delay.
+
+Attempt 1: port skew
+--------------------
+
+``signoff run signoff/mre.toml --record`` on the ECO variant, at 8c9a563::
+
+    FAIL  clocks       22 of 24 items passed, 1953 s
+            fail port_skew/func/SS/clk: 0.051737 ns (at most 0.04445), u_decide.ev_pu_done$_SDFF_PP0_/CLK at 0.2129, mean 0.2647; 1 of 792 port registers over
+            fail port_skew/capture/SS/clk: 0.051737 ns (at most 0.04445), u_decide.ev_pu_done$_SDFF_PP0_/CLK at 0.2129, mean 0.2647; 1 of 791 port registers over
+    SIGNOFF FAIL mre (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, slack among them: setup +4.07 ps at SS, hold +3.01 ps at FF, 69.55 mW,
+clock network 10.89 mW, drop 1.35%, clock-pin slew 37.9 ps at TT. The own checks passed but one:
+
+    clock_tree: insertion delay 332.3 ps (limit 350), skew 106.2 ps (limit 80)
+    clock_tree: FAIL
+
+The early register sits on ``clkbuf_leaf_55_clk_root_regs``, a leaf of the register tree. The ECO
+(``flow/eco.tcl``, PORT REGISTERS) now finds the registers on port paths, and one more than
+``MRE_ECO_PORT_SKEW`` (44 ps) from the mean at SS or FF has its leaf buffer moved one Vt step at
+a time, slower for an early one, while the step brings it nearer and keeps the leaf's other port
+registers within the limit. On the same extraction::
+
+    eco: port register u_decide.ev_pu_done$_SDFF_PP0_ -51.7 ps off the mean, leaf clkbuf_leaf_55_clk_root_regs from BUFx8_ASAP7_75t_SL to BUFx8_ASAP7_75t_L, now -46.5 ps
+    eco: port register u_decide.ev_pu_done$_SDFF_PP0_ -46.5 ps off the mean, leaf clkbuf_leaf_55_clk_root_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_R, now -37.4 ps
+    eco: 850 port registers, 2 leaf buffer steps
+
+The step was first seen to do nothing: it read the arrivals before the timer had taken the swap,
+and undid it as no better. It now updates the timing before each reading. The leakage level of
+attempt 1 was stopped once the ECO changed.
