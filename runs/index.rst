@@ -264,6 +264,18 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final9`` (``base``, ``base_eco``)
+     - 8c9a563 (flow stages at b001787)
+     - the changed RTL from synthesis to GDS, ECO, whole sign-off run: SIGNOFF FAIL
+       (``clocks``, port skew 51.7 ps at SS at one register); own ``clock_tree`` skew 106.2 ps
+     - +4.07 (extracted, after the ECO); -18.22 in the stock report; -38.69 at global route
+     - 0
+     - +3.01
+     - 0
+     - 0
+     - 127,674 placed
+     - 26,541 (61%) at global route
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -298,3 +310,5 @@ Records:
   branch nets, which passes the port skew and fails the clock-pin slew at one leaf net
 * ``final8.rst``: the five registers behind an SRAM moved to a leaf on their own side in the ECO
   stage, the wire encoding that broke the first sign-off's GDS, and both sign-off levels
+* ``final9.rst``: the changed RTL of ``rtlfix2.rst`` from synthesis, its tree's late group at the
+  west edge, and the ECO's port-register step
