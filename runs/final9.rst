@@ -32,6 +32,8 @@ ECO (Vt)            5        56 cells faster for setup (-18.22 to +4.07 ps), 21 
                              hold (+3.01 ps), 77 cells changed
 =================== ======== ==============================================================
 
+The routed block, from the flow's GDS (``make picture``), is in ``final9_layout.png``.
+
 The tree
 --------
 
