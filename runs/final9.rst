@@ -78,3 +78,32 @@ registers within the limit. On the same extraction::
 The step was first seen to do nothing: it read the arrivals before the timer had taken the swap,
 and undid it as no better. It now updates the timing before each reading. The leakage level of
 attempt 1 was stopped once the ECO changed.
+
+Attempt 2: closed level
+-----------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a clean checkout of
+514f737. The stage stamps found synthesis to the final report up to date, the pin step's checksum
+was unchanged, and the Vt stage ran again with the port-register step (78 cells changed Vt,
+setup +4.07 ps and hold +3.01 ps in its own report). ``signoff run signoff/mre.toml --record``::
+
+    PASS  clocks       24 of 24 items passed, 2230 s
+    SIGNOFF PASS mre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ===================== =====================
+figure                              ``final8``            ``final9``
+=================================== ===================== =====================
+setup at SS                         +5.549 ps             +4.067 ps
+hold at FF                          +3.482 ps             +3.005 ps
+port registers, worst corner        21.2 ps (FF)          43.8 ps (FF)
+clock-pin slew at TT                43.8 ps               37.9 ps
+clock network power                 10.84 mW              10.89 mW
+power                               69.29 mW              69.55 mW
+static drop, VDD and VSS            1.39%, 1.19%          1.35%, 1.34%
+wire                                709,933 um            720,110 um
+cells at synthesis                  107,187               108,744
+=================================== ===================== =====================
+
+The port registers pass with 0.6 ps to spare at FF: the latest are the luma port registers
+(``u_luma.port_data[35]``, +43.8 ps) behind the scaler's late western branch, and the earliest is
+``u_decide.ev_pu_done`` (-37.4 ps at SS) on its RVT leaf buffer.

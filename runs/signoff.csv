@@ -1,20 +1,20 @@
 name,figure,value
-mre,bench_ctu_cycles,1996
-mre,bench_cycles,16807
+mre,bench_ctu_cycles,1999
+mre,bench_cycles,16830
 mre,bench_decision_latency,11
-mre,cell_area_um2,16640.5
+mre,cell_area_um2,17090.3
 mre,core_area_um2,43197.4
 mre,die_area_um2,45024.2
 mre,excepted_endpoints,1932
 mre,exceptions,12
-mre,hold_slack_ns,0.003482
+mre,hold_slack_ns,0.003005
 mre,max_delays_ns,0.889
 mre,period_ns,0.889
-mre,power_mw,69.2864
-mre,setup_slack_ns,0.005549
-mre,synth_cells,107187
-mre,timed_endpoints,113127
-mre,wire_length_um,709933
+mre,power_mw,69.5509
+mre,setup_slack_ns,0.004067
+mre,synth_cells,108744
+mre,timed_endpoints,115728
+mre,wire_length_um,720110
 mre-leakage,bench_ctu_cycles,1996
 mre-leakage,bench_cycles,16807
 mre-leakage,bench_decision_latency,11

@@ -21,15 +21,27 @@ Clock tree buffers are black dots, and the clock trunk from the `clk` port to `c
 black line with its repeaters as squares. Fill, decap and tap cells are not drawn. The routed
 picture from the GDS is in the run record `runs/final4.rst`.
 
-**Status of main: the RTL has changed since release 1.2 and is not yet signed off.** Four faults
-found at the ports are mended in the RTL, the model, the specification and the bench
+**Status of main: the changed RTL passes sign-off on the closed level, and one own check fails.**
+Four faults found at the ports are mended in the RTL, the model, the specification and the bench
 (`runs/rtlfix2.rst`): a hang before position 63 when the request stream pauses in position 62,
 beats buffered and a decision latency of up to 24 cycles with slow luma and a fast cache, and
-the temporal candidate's list in P pictures and its 16-bit vector. `make test` passes on the
-changed RTL (1,999 cycles per CTU, latency 11). Its layout is run `final9` (`runs/final9.rst`);
-every figure below is of release 1.2's RTL and layout until that run is recorded.
+the temporal candidate's list in P pictures and its 16-bit vector. Run `final9`
+(`runs/final9.rst`) took the changed RTL through the whole flow from synthesis, and one
+`make signoff` in a clean checkout of commit 514f737, whose flow stages were up to date, gave:
 
-**Status of release 1.2: signed off on both levels.** The clock network's power is down from
+* closed level (`signoff run signoff/mre.toml` on `base_eco`): **SIGNOFF PASS**, 28 checks
+  passed, with setup +4.07 ps at SS, hold +3.01 ps at FF, the port registers within 43.8 ps of
+  the mean (FF), the clock-pin slew at TT 37.9 ps, 69.55 mW with 10.89 mW in the clock network,
+  and the static drop at 1.35%;
+* own checks on the closed database: CLOCK_TREE_RESULT;
+* recovered level: not recorded yet.
+
+The tree's skew comes from the scaler's gate copies at the die's west edge, which hang on a long
+register-tree branch and come up to 50 ps after the other gates (`runs/final9.rst`). The views,
+the integration notes' figures and the release tag are still release 1.2's. Release 1.2's RTL
+and layout stay signed off and buildable from tag `v1.2`.
+
+**Release 1.2 (tag `v1.2`): signed off on both levels.** The clock network's power is down from
 18.16 mW to 10.84 mW on the workload at TT (-40.3%, goal at most 14.5 mW), and the total from
 76.59 mW to 69.29 mW, with setup and hold margins wider than v1.1's. Run `final8`
 (`runs/final8.rst`), one `make signoff` in a clean checkout of commit 9e1fba2 whose flow stages
@@ -67,38 +79,41 @@ leaf groups of at most 12 registers within 20 um, each clocked by a leaf buffer,
 buffers into groups of at most 6 within 50 um, each driven by a copy of the gate. 535 gate copies
 replace v1.1's 2,563, and only their clock pins toggle every cycle, while the gated registers
 outside the scaler's pipeline are enabled in 1.9% of the workload's cycles on average
-(`runs/power1.rst`). The design is flat, so the sign-off timing is its flat timing. The RTL and the
-outline are those of v1.1 (frozen at commit d72266c, with the one later change of
-`runs/rtlfix.rst`): die 267.203 x 168.502 um (45,024.2 um2).
+(`runs/power1.rst`). The design is flat, so the sign-off timing is its flat timing. Release 1.2's RTL
+and outline are those of v1.1 (frozen at commit d72266c, with the later change of
+`runs/rtlfix.rst`); main's RTL adds the change of `runs/rtlfix2.rst` on the same outline: die
+267.203 x 168.502 um (45,024.2 um2).
 
 ## Targets and measured results
 
-Each figure of the v1.1 column is from run `final3` at commit 0a9bac9, and each of the v1.2
-column from run `final8` at commit 9e1fba2 (closed level unless the row says otherwise): the
-whole sign-off runs (recorded in `runs/signoff.csv`) and the own checks on the same databases.
+Each figure of the v1.1 column is from run `final3` at commit 0a9bac9, each of the v1.2
+column from run `final8` at commit 9e1fba2, and each of the main column from run `final9` at
+commit 514f737 (closed level unless the row says otherwise): the whole sign-off runs (recorded in
+`runs/signoff.csv`, whose `mre-leakage` rows are still `final8`'s) and the own checks on the same
+databases.
 
-| target | specification | v1.1, `final3` | v1.2, `final8` | source |
-|---|---|---|---|---|
-| bit-exact results against the model | all runs | 16 of 16 bench items pass, on the RTL and on the synthesised and final netlists (gate-level, 24 items) | the same | sign-off `bench`, `gatesim` |
-| cycles per CTU, sustained workload | at most 2,048 | 1,996 | 1,996 | bench `test=workload` |
-| decision latency | at most 12 cycles | 11 | 11 | bench, every run with `dec_ready` high |
-| cells | about 48,000 (limit 96,000 planned, 144,000 at synthesis) | 107,194 at synthesis, 2.2 times the estimate, with `SCALER_LANES` = 2; 122,735 placed after the tree and repair | 107,187 at synthesis | `make synth`, sign-off `size` |
-| starting utilization, aspect | 53%, 1.6:1 | 52.6%, 1.603:1 (core 263.142 x 164.160 um); 57.4% placed | the same placement | `make utilization` |
-| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | sign-off `slack`, both levels |
-| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | `make clock_tree` |
-| port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 44.0 ps | 43.8 ps | sign-off `clocks` |
-| clock network power, workload at TT | at most 14.5 mW for v1.2 | 18.16 mW | 10.84 mW | sign-off `power`, `goals` |
-| power, workload at TT | 72.93 mW or less for v1.2 | 76.59 mW (macros 35.14 mW) | 69.29 mW (macros 35.14 mW) | sign-off `power`, `goals` |
-| signals on M1 to M7, power on M8 and M9 | | met; 0 open nets, 0 router markers | the same | sign-off `routing` |
-| static IR drop | 2% per rail | 1.32% VDD, 1.40% VSS | 1.39% VDD, 1.19% VSS, fed at the M9 pins | sign-off `ir`, `power` |
-| DRC, LVS | no class beyond a stock block's | met | met | sign-off `drc`, `lvs` |
-| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | `make scan_shift_sim` |
-| control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | `make reset_x_sim` |
-| bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | sign-off `coverage`, `mutants` |
-| SLVT share | at most 25% | 8.9% | 8.3% | `make vt_mix` |
-| RVT share after recovery | at least 35% | 36.0% | 36.0% | `make leakage`, `make leakage-checks` |
-| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | `make leakage-report` |
+| target | specification | v1.1, `final3` | v1.2, `final8` | main, `final9` | source |
+|---|---|---|---|---|---|
+| bit-exact results against the model | all runs | 16 of 16 bench items pass, on the RTL and on the synthesised and final netlists (gate-level, 24 items) | the same | the same, with the new tests | sign-off `bench`, `gatesim` |
+| cycles per CTU, sustained workload | at most 2,048 | 1,996 | 1,996 | 1,999 | bench `test=workload` |
+| decision latency | at most 12 cycles | 11 | 11 | 11 | bench, every run with `dec_ready` high |
+| cells | about 48,000 (limit 96,000 planned, 144,000 at synthesis) | 107,194 at synthesis, 2.2 times the estimate, with `SCALER_LANES` = 2; 122,735 placed after the tree and repair | 107,187 at synthesis | 108,744 at synthesis; 127,674 placed | `make synth`, sign-off `size` |
+| starting utilization, aspect | 53%, 1.6:1 | 52.6%, 1.603:1 (core 263.142 x 164.160 um); 57.4% placed | the same placement | 53.1%; 58.4% placed | `make utilization` |
+| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.1 ps at SS, hold +3.0 ps at FF; recovered level not recorded | sign-off `slack`, both levels |
+| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | CLOCK_TREE_CELL | `make clock_tree` |
+| port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | 43.8 ps at FF, 40.3 ps at TT, 37.4 ps at SS | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 44.0 ps | 43.8 ps | 37.9 ps | sign-off `clocks` |
+| clock network power, workload at TT | at most 14.5 mW for v1.2 | 18.16 mW | 10.84 mW | 10.89 mW | sign-off `power`, `goals` |
+| power, workload at TT | 72.93 mW or less for v1.2 | 76.59 mW (macros 35.14 mW) | 69.29 mW (macros 35.14 mW) | 69.55 mW (macros 35.14 mW) | sign-off `power`, `goals` |
+| signals on M1 to M7, power on M8 and M9 | | met; 0 open nets, 0 router markers | the same | the same | sign-off `routing` |
+| static IR drop | 2% per rail | 1.32% VDD, 1.40% VSS | 1.39% VDD, 1.19% VSS, fed at the M9 pins | 1.35% VDD, 1.34% VSS | sign-off `ir`, `power` |
+| DRC, LVS | no class beyond a stock block's | met | met | met | sign-off `drc`, `lvs` |
+| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | SCAN_CELL | `make scan_shift_sim` |
+| control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | RESET_CELL | `make reset_x_sim` |
+| bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | 100% lines and branches; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| SLVT share | at most 25% | 8.9% | 8.3% | SLVT_CELL | `make vt_mix` |
+| RVT share after recovery | at least 35% | 36.0% | 36.0% | not recorded yet | `make leakage`, `make leakage-checks` |
+| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | not recorded yet | `make leakage-report` |
 
 Open, each with its reason in the run records:
 
@@ -106,7 +121,11 @@ Open, each with its reason in the run records:
   row-end step leaves the bottom and top rows alone (`doc/design_review.rst`, CR8 to CR12).
 * The flow times `scan_en` free and sign-off each mode with it held, so the flow's hold at a scan
   input reads up to 0.7 ps worse than sign-off's; setup is equal (`runs/final4.rst`).
-* Two surviving mutants within the goals, which the bench does not catch (`doc/verification.rst`).
+* Two surviving mutants within the goals, which the bench does not catch, and on main a third in
+  the temporal vector's lower clip value, which no port can show (`doc/verification.rst`).
+* On main (`final9`): the clock tree's skew over every sink is over the specification's 80 ps,
+  the recovered level, the views and the integration figures are not yet redone, and the
+  port registers stand within 0.6 ps of their limit at FF (`runs/final9.rst`).
 
 ## Layout of the repository
 
