@@ -104,6 +104,19 @@ wire                                709,933 um            720,110 um
 cells at synthesis                  107,187               108,744
 =================================== ===================== =====================
 
-The port registers pass with 0.6 ps to spare at FF: the latest are the luma port registers
-(``u_luma.port_data[35]``, +43.8 ps) behind the scaler's late western branch, and the earliest is
-``u_decide.ev_pu_done`` (-37.4 ps at SS) on its RVT leaf buffer.
+The port registers pass with 0.6 ps to spare at FF: the latest is ``u_luma.port_data[35]``
+(+43.8 ps at FF), and ``u_decide.ev_pu_done`` on its RVT leaf buffer reads -37.4 ps at SS.
+
+Own checks on the closed database: the reset simulation, the floorplan and scan targets,
+utilization (53.1% starting, 58.4% placed) and the Vt mix (SLVT 9.0%, RVT 0.1%) pass. The clock
+tree fails its skew::
+
+    clock_tree: earliest 241.5 ps at u_decide.u_cursor.gen_expected[0]$_SDFFE_PP1P_/CLK
+    clock_tree: latest 332.3 ps at u_scaler.g_row[0].high[4]$_DFF_P_/CLK
+    clock_tree: insertion delay 332.3 ps (limit 350), skew 90.8 ps (limit 80)
+    clock_tree: FAIL
+
+The RVT leaf buffer of the port-register step also took the earliest sink from 226.2 ps to
+241.5 ps (attempt 1: skew 106.2 ps), since ``gen_expected[0]`` shares that leaf. The latest sink
+is the scaler's western group. The scan shift simulation had not finished when this was
+recorded, and the recovered level was still running.

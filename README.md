@@ -33,7 +33,10 @@ the temporal candidate's list in P pictures and its 16-bit vector. Run `final9`
   passed, with setup +4.07 ps at SS, hold +3.01 ps at FF, the port registers within 43.8 ps of
   the mean (FF), the clock-pin slew at TT 37.9 ps, 69.55 mW with 10.89 mW in the clock network,
   and the static drop at 1.35%;
-* own checks on the closed database: CLOCK_TREE_RESULT;
+* own checks on the closed database: the clock tree fails its skew, 90.8 ps against 80 ps over
+  every sink with the SRAMs (insertion 332.3 ps against 350 ps, `make clock_tree`); the reset
+  simulation, floorplan, utilization and Vt mix (SLVT 9.0%) pass; the scan shift simulation had
+  not finished when this was recorded;
 * recovered level: not recorded yet.
 
 The tree's skew comes from the scaler's gate copies at the die's west edge, which hang on a long
@@ -100,7 +103,7 @@ databases.
 | cells | about 48,000 (limit 96,000 planned, 144,000 at synthesis) | 107,194 at synthesis, 2.2 times the estimate, with `SCALER_LANES` = 2; 122,735 placed after the tree and repair | 107,187 at synthesis | 108,744 at synthesis; 127,674 placed | `make synth`, sign-off `size` |
 | starting utilization, aspect | 53%, 1.6:1 | 52.6%, 1.603:1 (core 263.142 x 164.160 um); 57.4% placed | the same placement | 53.1%; 58.4% placed | `make utilization` |
 | setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.1 ps at SS, hold +3.0 ps at FF; recovered level not recorded | sign-off `slack`, both levels |
-| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | CLOCK_TREE_CELL | `make clock_tree` |
+| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | 332.3 ps, 90.8 ps: skew missed | `make clock_tree` |
 | port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | 43.8 ps at FF, 40.3 ps at TT, 37.4 ps at SS | sign-off `clocks` |
 | clock-pin slew at TT | at most 60 ps | 44.0 ps | 43.8 ps | 37.9 ps | sign-off `clocks` |
 | clock network power, workload at TT | at most 14.5 mW for v1.2 | 18.16 mW | 10.84 mW | 10.89 mW | sign-off `power`, `goals` |
@@ -108,10 +111,10 @@ databases.
 | signals on M1 to M7, power on M8 and M9 | | met; 0 open nets, 0 router markers | the same | the same | sign-off `routing` |
 | static IR drop | 2% per rail | 1.32% VDD, 1.40% VSS | 1.39% VDD, 1.19% VSS, fed at the M9 pins | 1.35% VDD, 1.34% VSS | sign-off `ir`, `power` |
 | DRC, LVS | no class beyond a stock block's | met | met | met | sign-off `drc`, `lvs` |
-| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | SCAN_CELL | `make scan_shift_sim` |
-| control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | RESET_CELL | `make reset_x_sim` |
+| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | 16 chains, 18,405 flops; shift simulation not recorded yet | `make scan_shift_sim` |
+| control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | none unknown | `make reset_x_sim` |
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | 100% lines and branches; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| SLVT share | at most 25% | 8.9% | 8.3% | SLVT_CELL | `make vt_mix` |
+| SLVT share | at most 25% | 8.9% | 8.3% | 9.0% | `make vt_mix` |
 | RVT share after recovery | at least 35% | 36.0% | 36.0% | not recorded yet | `make leakage`, `make leakage-checks` |
 | standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | not recorded yet | `make leakage-report` |
 
