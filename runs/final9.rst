@@ -120,3 +120,12 @@ The RVT leaf buffer of the port-register step also took the earliest sink from 2
 241.5 ps (attempt 1: skew 106.2 ps), since ``gen_expected[0]`` shares that leaf. The latest sink
 is the scaler's western group. The scan shift simulation had not finished when this was
 recorded, and the recovered level was still running.
+
+A trial on the closed database, outside the flow (a probe session that writes nothing), stepped
+the buffers of the leaves with sinks more than 76 ps before the latest to slower Vt, or the
+leaf's driver where the leaf was at RVT already. Four steps (``clkbuf_5_7_0_clk_root_regs`` to
+RVT, ``clkbuf_leaf_230_clk_root_regs`` to RVT) took the earliest sink from 241.5 ps to 251.4 ps
+and the skew to 80.9 ps, with no further step available. The late end, 180 sinks over 322 ps
+behind SLVT gate copies and leaf buffers at the west edge, has no faster Vt, so threshold
+voltage alone cannot bring this tree within 80 ps; the tree stage has to feed the western
+group earlier.
