@@ -108,7 +108,8 @@ The port registers pass with 0.6 ps to spare at FF: the latest is ``u_luma.port_
 (+43.8 ps at FF), and ``u_decide.ev_pu_done`` on its RVT leaf buffer reads -37.4 ps at SS.
 
 Own checks on the closed database: the reset simulation, the floorplan and scan targets,
-utilization (53.1% starting, 58.4% placed) and the Vt mix (SLVT 9.0%, RVT 0.1%) pass. The clock
+utilization (53.1% starting, 58.4% placed), the scan shift (16 chains of 232 to 1,212 flops,
+18,405 scan flops) and the Vt mix (SLVT 9.0%, RVT 0.1%) pass. The clock
 tree fails its skew::
 
     clock_tree: earliest 241.5 ps at u_decide.u_cursor.gen_expected[0]$_SDFFE_PP1P_/CLK
@@ -118,8 +119,7 @@ tree fails its skew::
 
 The RVT leaf buffer of the port-register step also took the earliest sink from 226.2 ps to
 241.5 ps (attempt 1: skew 106.2 ps), since ``gen_expected[0]`` shares that leaf. The latest sink
-is the scaler's western group. The scan shift simulation had not finished when this was
-recorded, and the recovered level was still running.
+is the scaler's western group. The recovered level was still running when this was recorded.
 
 A trial on the closed database, outside the flow (a probe session that writes nothing), stepped
 the buffers of the leaves with sinks more than 76 ps before the latest to slower Vt, or the

@@ -35,8 +35,7 @@ the temporal candidate's list in P pictures and its 16-bit vector. Run `final9`
   and the static drop at 1.35%;
 * own checks on the closed database: the clock tree fails its skew, 90.8 ps against 80 ps over
   every sink with the SRAMs (insertion 332.3 ps against 350 ps, `make clock_tree`); the reset
-  simulation, floorplan, utilization and Vt mix (SLVT 9.0%) pass; the scan shift simulation had
-  not finished when this was recorded;
+  simulation, floorplan, utilization, scan shift through 16 chains and Vt mix (SLVT 9.0%) pass;
 * recovered level: not recorded yet.
 
 The tree's skew comes from the scaler's gate copies at the die's west edge, which hang on a long
@@ -111,7 +110,7 @@ databases.
 | signals on M1 to M7, power on M8 and M9 | | met; 0 open nets, 0 router markers | the same | the same | sign-off `routing` |
 | static IR drop | 2% per rail | 1.32% VDD, 1.40% VSS | 1.39% VDD, 1.19% VSS, fed at the M9 pins | 1.35% VDD, 1.34% VSS | sign-off `ir`, `power` |
 | DRC, LVS | no class beyond a stock block's | met | met | met | sign-off `drc`, `lvs` |
-| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | 16 chains, 18,405 flops; shift simulation not recorded yet | `make scan_shift_sim` |
+| scan | 16 chains, full scan | 16 chains, 17,954 flops, shift simulation passes on the final database | the same | 16 chains, 18,405 flops, shift simulation passes on the final database | `make scan_shift_sim` |
 | control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | none unknown | `make reset_x_sim` |
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | 100% lines and branches; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | SLVT share | at most 25% | 8.9% | 8.3% | 9.0% | `make vt_mix` |
