@@ -564,5 +564,6 @@ than at global route. The last misses after routing are mended by changing cells
 voltage only, which moves no cell and changes no wire. That repair reads the constraints afresh on
 the extracted tree, so that its port budgets count from the register nearest the mean arrival of
 the routed tree, as sign-off's do, and it keeps the released margins of 3.4 ps of setup at SS and
-2.3 ps of hold at FF. Leakage recovery later swaps cells to RVT
-on the closed database in the same way until RVT is at least 35%.
+2.3 ps of hold at FF. It also moves the leaf buffer of a port register that stands more than
+44 ps from the mean clock arrival one Vt step at a time, toward the mean. Leakage recovery later
+swaps cells to RVT on the closed database in the same way until RVT is at least 35%.
