@@ -15,20 +15,20 @@ mre,setup_slack_ns,0.004067
 mre,synth_cells,108744
 mre,timed_endpoints,115728
 mre,wire_length_um,720110
-mre-leakage,bench_ctu_cycles,1996
-mre-leakage,bench_cycles,16807
+mre-leakage,bench_ctu_cycles,1999
+mre-leakage,bench_cycles,16830
 mre-leakage,bench_decision_latency,11
-mre-leakage,cell_area_um2,16640.5
+mre-leakage,cell_area_um2,17090.3
 mre-leakage,core_area_um2,43197.4
 mre-leakage,die_area_um2,45024.2
 mre-leakage,excepted_endpoints,1932
 mre-leakage,exceptions,12
-mre-leakage,hold_slack_ns,0.003482
-mre-leakage,leakage_recovered_mw,1.2116
+mre-leakage,hold_slack_ns,0.004047
+mre-leakage,leakage_recovered_mw,1.22684
 mre-leakage,max_delays_ns,0.889
 mre-leakage,period_ns,0.889
-mre-leakage,power_mw,68.956
-mre-leakage,setup_slack_ns,0.00539
-mre-leakage,synth_cells,107187
-mre-leakage,timed_endpoints,113127
-mre-leakage,wire_length_um,709933
+mre-leakage,power_mw,69.2011
+mre-leakage,setup_slack_ns,0.004072
+mre-leakage,synth_cells,108744
+mre-leakage,timed_endpoints,115728
+mre-leakage,wire_length_um,720110

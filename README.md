@@ -21,7 +21,7 @@ Clock tree buffers are black dots, and the clock trunk from the `clk` port to `c
 black line with its repeaters as squares. Fill, decap and tap cells are not drawn. The routed
 picture from the GDS is in the run record `runs/final4.rst`.
 
-**Status of main: the changed RTL passes sign-off on the closed level, and one own check fails.**
+**Status of main: the changed RTL passes sign-off on both levels, and one own check fails.**
 Four faults found at the ports are mended in the RTL, the model, the specification and the bench
 (`runs/rtlfix2.rst`): a hang before position 63 when the request stream pauses in position 62,
 beats buffered and a decision latency of up to 24 cycles with slow luma and a fast cache, and
@@ -36,12 +36,17 @@ the temporal candidate's list in P pictures and its 16-bit vector. Run `final9`
 * own checks on the closed database: the clock tree fails its skew, 90.8 ps against 80 ps over
   every sink with the SRAMs (insertion 332.3 ps against 350 ps, `make clock_tree`); the reset
   simulation, floorplan, utilization, scan shift through 16 chains and Vt mix (SLVT 9.0%) pass;
-* recovered level: not recorded yet.
+* recovered level (`signoff run signoff/mre_leakage.toml` on `base_leakage`, 36.0% RVT):
+  **SIGNOFF PASS**, 29 checks passed, the frozen check among them, with setup +4.07 ps and hold
+  +4.05 ps, 69.20 mW; its Vt mix passes and its clock tree fails the same skew.
+
+`make signoff` therefore ends with both levels marked failed by the own clock-tree check.
 
 The tree's skew comes from the scaler's gate copies at the die's west edge, which hang on a long
-register-tree branch and come up to 50 ps after the other gates (`runs/final9.rst`). The views,
-the integration notes' figures and the release tag are still release 1.2's. Release 1.2's RTL
-and layout stay signed off and buildable from tag `v1.2`.
+register-tree branch and come up to 50 ps after the other gates (`runs/final9.rst`). The views
+were written again from `final9`'s recovered database and loaded as the encoder core would load
+them (`doc/integration.rst`); main is not tagged as a release. Release 1.2's RTL and layout stay
+signed off and buildable from tag `v1.2`.
 
 **Release 1.2 (tag `v1.2`): signed off on both levels.** The clock network's power is down from
 18.16 mW to 10.84 mW on the workload at TT (-40.3%, goal at most 14.5 mW), and the total from
@@ -91,8 +96,7 @@ and outline are those of v1.1 (frozen at commit d72266c, with the later change o
 Each figure of the v1.1 column is from run `final3` at commit 0a9bac9, each of the v1.2
 column from run `final8` at commit 9e1fba2, and each of the main column from run `final9` at
 commit 514f737 (closed level unless the row says otherwise): the whole sign-off runs (recorded in
-`runs/signoff.csv`, whose `mre-leakage` rows are still `final8`'s) and the own checks on the same
-databases.
+`runs/signoff.csv`) and the own checks on the same databases.
 
 | target | specification | v1.1, `final3` | v1.2, `final8` | main, `final9` | source |
 |---|---|---|---|---|---|
@@ -101,7 +105,7 @@ databases.
 | decision latency | at most 12 cycles | 11 | 11 | 11 | bench, every run with `dec_ready` high |
 | cells | about 48,000 (limit 96,000 planned, 144,000 at synthesis) | 107,194 at synthesis, 2.2 times the estimate, with `SCALER_LANES` = 2; 122,735 placed after the tree and repair | 107,187 at synthesis | 108,744 at synthesis; 127,674 placed | `make synth`, sign-off `size` |
 | starting utilization, aspect | 53%, 1.6:1 | 52.6%, 1.603:1 (core 263.142 x 164.160 um); 57.4% placed | the same placement | 53.1%; 58.4% placed | `make utilization` |
-| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.1 ps at SS, hold +3.0 ps at FF; recovered level not recorded | sign-off `slack`, both levels |
+| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.1 ps at SS, hold +3.0 ps at FF; setup +4.1 ps, hold +4.0 ps after recovery | sign-off `slack`, both levels |
 | insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | 332.3 ps, 90.8 ps: skew missed | `make clock_tree` |
 | port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | 43.8 ps at FF, 40.3 ps at TT, 37.4 ps at SS | sign-off `clocks` |
 | clock-pin slew at TT | at most 60 ps | 44.0 ps | 43.8 ps | 37.9 ps | sign-off `clocks` |
@@ -114,8 +118,8 @@ databases.
 | control outputs after reset | never unknown | none unknown (four-state, gate level) | the same | none unknown | `make reset_x_sim` |
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | 100% lines and branches; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | SLVT share | at most 25% | 8.9% | 8.3% | 9.0% | `make vt_mix` |
-| RVT share after recovery | at least 35% | 36.0% | 36.0% | not recorded yet | `make leakage`, `make leakage-checks` |
-| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | not recorded yet | `make leakage-report` |
+| RVT share after recovery | at least 35% | 36.0% | 36.0% | 36.0% | `make leakage`, `make leakage-checks` |
+| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | 301.5 uW to 275.0 uW (-8.8%) | `make leakage-report` |
 
 Open, each with its reason in the run records:
 
@@ -125,9 +129,9 @@ Open, each with its reason in the run records:
   input reads up to 0.7 ps worse than sign-off's; setup is equal (`runs/final4.rst`).
 * Two surviving mutants within the goals, which the bench does not catch, and on main a third in
   the temporal vector's lower clip value, which no port can show (`doc/verification.rst`).
-* On main (`final9`): the clock tree's skew over every sink is over the specification's 80 ps,
-  the recovered level, the views and the integration figures are not yet redone, and the
-  port registers stand within 0.6 ps of their limit at FF (`runs/final9.rst`).
+* On main (`final9`): the clock tree's skew over every sink is 90.8 ps against the
+  specification's 80 ps on both levels, and the port registers stand within 0.6 ps of their
+  limit at FF (`runs/final9.rst`).
 
 ## Layout of the repository
 
