@@ -119,7 +119,7 @@ tree fails its skew::
 
 The RVT leaf buffer of the port-register step also took the earliest sink from 226.2 ps to
 241.5 ps (attempt 1: skew 106.2 ps), since ``gen_expected[0]`` shares that leaf. The latest sink
-is the scaler's western group. The recovered level was still running when this was recorded.
+is the scaler's western group.
 
 A trial on the closed database, outside the flow (a probe session that writes nothing), stepped
 the buffers of the leaves with sinks more than 76 ps before the latest to slower Vt, or the
@@ -129,3 +129,32 @@ and the skew to 80.9 ps, with no further step available. The late end, 180 sinks
 behind SLVT gate copies and leaf buffers at the west edge, has no faster Vt, so threshold
 voltage alone cannot bring this tree within 80 ps; the tree stage has to feed the western
 group earlier.
+
+Recovered level
+---------------
+
+The leakage recovery on a copy of the closed database swapped 45,782 cells to RVT in four slack
+steps (400 to 180 ps), to 36.0% RVT, with no slew or capacitance violation. ``signoff run
+signoff/mre_leakage.toml --record``::
+
+    SIGNOFF PASS mre-leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.07 ps at SS, hold +4.05 ps at FF, 69.20 mW, drop 1.33% (VDD) and 1.32% (VSS). At TT the
+standard cells' leakage falls from 301.5 uW to 275.0 uW (-8.8%), the SRAMs' 902.3 uW apart. The
+own checks that the recovery can move: the Vt mix passes (RVT 36.0%, SLVT 9.0%) and the clock
+tree fails as on the closed level (332.3 ps, 90.8 ps). ``make signoff`` ends with both levels
+marked failed for that reason.
+
+Views and test load
+-------------------
+
+``make views-write``, ``make integration-load`` and ``make clock-arrivals`` in the same checkout,
+from the recovered database. Every mode's SDC read back clean, and every port group meets setup
+and hold at both corners; the tightest setup is ``fld_ready`` at SS (59.0 ps) and the tightest
+hold ``cfg_wdata[4]`` at FF (19.5 ps). The figures are in ``doc/integration.rst``.
+
+Not done
+--------
+
+* The tree's skew: the tree stage has to feed the scaler's western gate copies earlier.
+* The release run (``signoff run --release``) and a tag, since the own checks do not all pass.

@@ -276,6 +276,29 @@ extracted figures are recorded separately once a routed database exists.
      - 127,674 placed
      - 26,541 (61%) at global route
 
+   * - ``final9`` (``base_eco``, attempt 2)
+     - 514f737
+     - ECO with the port-register step, whole sign-off run: SIGNOFF PASS; own ``clock_tree``
+       skew 90.8 ps
+     - +4.07 (extracted, after the ECO)
+     - 0
+     - +3.01
+     - 0
+     - 0
+     - 127,674 placed
+     - unchanged
+
+   * - ``final9`` (``base_leakage``)
+     - 514f737
+     - RVT swap, GDS, whole sign-off run: SIGNOFF PASS
+     - +4.07 (extracted)
+     - 0
+     - +4.05
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
