@@ -6,9 +6,11 @@ register map are in the interface notes, and the rules behind every result in th
 specification. These notes give what the encoder core needs around the block: pins and budgets,
 clocks and resets, power, and the views that are handed over.
 
-The figures here are from run ``final8`` (release 1.2, commit 9e1fba2, ``runs/final8.rst``) unless a
+The figures here are from run ``final9`` (main's RTL, commit 514f737, ``runs/final9.rst``) unless a
 figure names another run. Both its levels end SIGNOFF PASS, and the project's own checks pass on
-its databases. Release 1.1 (run ``final3``, commit 0a9bac9) is signed off on both levels.
+its databases except the clock tree's skew, 90.8 ps against the specification's 80 ps. Release
+1.2 (run ``final8``, commit 9e1fba2) and release 1.1 (run ``final3``, commit 0a9bac9) are signed
+off on both levels.
 
 Physical
 --------
@@ -19,7 +21,7 @@ Physical
   pins on M9.
 * East and west pins are on M4, north and south pins on M5. ``clk`` and ``rst_n`` sit at the
   west end of the south edge (x = 11.856 um and 11.952 um in the abstract), where the encoder
-  core's clock spine should end. ``cfg_clk`` and ``cfg_rst_n`` are near x = 157 um on the same
+  core's clock spine should end. ``cfg_clk`` and ``cfg_rst_n`` are near x = 160 um on the same
   edge.
 
 Pins and budgets
@@ -72,20 +74,20 @@ register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 ====================================== ======================== ========================
 figure                                 SS                       FF
 ====================================== ======================== ========================
-``clk`` mean register arrival          283.2 ps                 191.5 ps
-``clk`` earliest and latest sink       256.4 ps, 323.0 ps       170.4 ps, 216.8 ps
-``cfg_clk`` mean register arrival      113.6 ps                 67.5 ps
+``clk`` mean register arrival          285.1 ps                 193.6 ps
+``clk`` earliest and latest sink       241.5 ps, 332.3 ps       158.0 ps, 241.6 ps
+``cfg_clk`` mean register arrival      119.7 ps                 71.2 ps
 ====================================== ======================== ========================
 
 The table is ``make clock-arrivals`` (``scripts/clock_arrivals.tcl``) on the recovered database
-with its SPEF, over every register clock pin of each clock, the SRAMs' included (17,731 for
-``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 323.0 ps and the spread of 66.6 ps meet
-the specification's 350 ps and 80 ps (run ``final3``: 321.4 ps and 58.6 ps). Sign-off's own
-figures for the clock's mean arrival, against which the budgets count, are 263.1 ps at SS and
-178.6 ps at FF, with every port register within 21.2 ps of it; the flow's ECO counts its port
-budgets from the same means. They lie 20.1 ps and 12.9 ps below the table's means, which were
+with its SPEF, over every register clock pin of each clock, the SRAMs' included (18,182 for
+``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 332.3 ps meets the specification's
+350 ps, and the spread of 90.8 ps misses its 80 ps (run ``final8``: 323.0 ps and 66.6 ps). Sign-off's own
+figures for the clock's mean arrival, against which the budgets count, are 264.7 ps at SS and
+180.5 ps at FF, with every port register within 43.8 ps of it; the flow's ECO counts its port
+budgets from the same means. They lie 20.4 ps and 13.1 ps below the table's means, which were
 not reconciled with them. The timing models give ``clk``
-225.3 ps to 298.0 ps at SS and 152.8 ps to 202.1 ps at FF (the test load below), as
+211.7 ps to 306.8 ps at SS and 141.3 ps to 225.7 ps at FF (the test load below), as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. They lie inside the range
 of the table above, which
 counts every sink; which sinks the model's figures span was not examined.
@@ -142,20 +144,20 @@ Power
 -----
 
 ================================================ ========================== ==========================
-figure                                           run ``final8``             run ``final3``
+figure                                           run ``final9``             run ``final8``
 ================================================ ========================== ==========================
-power on the sustained workload, TT              69.3 mW closed (macros     76.6 mW closed (macros
-                                                 35.1 mW, clock 10.8 mW);   35.1 mW, clock 18.2 mW);
-                                                 69.0 mW recovered          76.3 mW recovered
-static IR drop, VDD and VSS                      1.39%, 1.19% (9.7 mV)      1.32%, 1.40% (9.8 mV)
-standard-cell leakage at TT before recovery      287.8 uW                   304.1 uW
-standard-cell leakage at TT after recovery       261.9 uW (-9.0%)           278.6 uW (-8.4%)
+power on the sustained workload, TT              69.6 mW closed (macros     69.3 mW closed (macros
+                                                 35.1 mW, clock 10.9 mW);   35.1 mW, clock 10.8 mW);
+                                                 69.2 mW recovered          69.0 mW recovered
+static IR drop, VDD and VSS                      1.35%, 1.34% (9.4 mV)      1.39%, 1.19% (9.7 mV)
+standard-cell leakage at TT before recovery      301.5 uW                   287.8 uW
+standard-cell leakage at TT after recovery       275.0 uW (-8.8%)           261.9 uW (-9.0%)
 SRAM macros' leakage at TT                       902.3 uW                   902.3 uW
 ================================================ ========================== ==========================
 
 * Power is taken from the bench's sustained workload, with its activity, at TT.
 * The drop is the block's own, fed at its M9 pins, against the specification's 2% per rail. In
-  run ``final8`` the worst point of both rails lies at the clock buffer of the SRAM in
+  runs ``final8`` and ``final9`` the worst point of both rails lies at the clock buffer of the SRAM in
   ``u_ref.u_buf`` (201.3, 166.1 um), by the north edge.
   The encoder core's grid adds its own drop to it, so the block's figure is its share of the
   budget and the rest is left to the levels above.
@@ -227,8 +229,8 @@ Test load of the views
 ----------------------
 
 ``make integration-load`` reads the views once, as the encoder core would. This record is of the
-load of the views written by ``make views-write`` from the recovered database of run ``final8``
-(variant ``base_leakage``, commit 9e1fba2). Every mode's SDC read back clean in a fresh
+load of the views written by ``make views-write`` from the recovered database of run ``final9``
+(variant ``base_leakage``, commit 514f737). Every mode's SDC read back clean in a fresh
 ``sta`` session first (``make views-sdc-check``).
 
 Each corner is a session of its own (``scripts/integration_load.tcl``). It reads the ASAP7
@@ -244,8 +246,8 @@ are set against them. There are no top wires, so every port is timed at the bloc
 ================ ======================== ========================
 clock pin        SS (earliest, latest)    FF (earliest, latest)
 ================ ======================== ========================
-``clk``          225.3 ps, 298.0 ps       152.8 ps, 202.1 ps
-``cfg_clk``      60.4 ps, 87.1 ps         42.4 ps, 57.8 ps
+``clk``          211.7 ps, 306.8 ps       141.3 ps, 225.7 ps
+``cfg_clk``      71.6 ps, 90.1 ps         49.6 ps, 58.9 ps
 ================ ======================== ========================
 
 Worst slack by port group (ps):
@@ -254,25 +256,25 @@ Worst slack by port group (ps):
 group            setup   hold    setup   hold    worst hold at
                  SS      SS      FF      FF
 ================ ======= ======= ======= ======= ================================
-west in          130.1   109.8   276.0   43.4    ``col_data[33]``
-west out         130.9   254.6   243.1   162.6   ``col_ready``
-north in         215.5   93.1    340.7   42.9    ``ref_rsp_valid``
-north out        221.2   106.5   338.9   50.9    ``ref_req_data[25]``
-decision in      100.3   121.6   288.6   49.1    ``dec_ready``
-decision out     174.5   110.7   315.6   61.8    ``dec_data[2]``
-field in         73.1    103.8   239.5   41.8    ``fld_ready``
-field out        108.8   118.2   243.0   64.5    ``fld_data[46]``
-register in      1838.3  24.0    1910.2  6.2     ``cfg_wdata[19]``
-register out     1745.2  153.2   1862.3  71.5    ``cfg_rdata[16]``
-scan in, clk     283.8   40.9    395.6   24.9    ``scan_in[10]``
-scan out, clk    114.7   167.1   241.4   93.9    ``scan_out[0]``
-scan, cfg_clk    2137.3  128.5   2229.2  61.9    ``scan_in[15]``
-resets           800.5           839.2
+west in          71.3    120.2   195.0   45.3    ``luma_data[6]``
+west out         125.7   265.4   257.0   158.3   ``vec_ready``
+north in         204.3   106.1   353.6   49.7    ``ref_rsp_data[53]``
+north out        162.2   104.0   300.6   37.7    ``ref_req_data[51]``
+decision in      124.1   81.2    283.9   44.8    ``dec_ready``
+decision out     182.8   108.4   315.4   44.5    ``dec_data[59]``
+field in         59.0    92.9    210.3   50.2    ``fld_ready``
+field out        149.0   102.8   255.1   38.6    ``fld_data[57]``
+register in      1838.8  56.9    1910.2  19.5    ``cfg_wdata[4]``
+register out     1727.5  115.5   1852.0  54.5    ``cfg_rdata[12]``
+scan in, clk     288.6   56.3    354.2   33.3    ``scan_in[3]``
+scan out, clk    138.3   188.4   272.5   112.1   ``scan_out[1]``
+scan, cfg_clk    2117.1  134.8   2215.7  71.5    ``scan_in[15]``
+resets           791.2           824.1
 ================ ======= ======= ======= ======= ================================
 
 Every group meets setup and hold at both corners. The tightest setup is ``fld_ready`` at SS
-(73.1 ps), the tightest hold ``cfg_wdata[19]`` at FF (6.2 ps; 10.1 ps in run ``final4``, 20.8 ps
-in run ``final3``). The scan inputs, which missed hold in run ``base``'s views, keep 24.9 ps now
+(59.0 ps; 73.1 ps in run ``final8``), the tightest hold ``cfg_wdata[4]`` at FF (19.5 ps; 6.2 ps in
+run ``final8``). The scan inputs, which missed hold in run ``base``'s views, keep 33.3 ps now
 that each has its own port buffer through the chain reorder.
 The ``scan, cfg_clk`` row is the worse of that clock's input and output groups. The example path
 below is from run ``final2``'s load and was not taken again.
