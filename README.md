@@ -168,7 +168,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make final-checks` | the own checks on the final database: four-state reset simulation, floorplan and scan targets, utilization, scan shift through every chain, Vt mix, clock insertion delay and skew |
 | `make views` | hand-off views in `build/views/` from the recovered database: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write VIEWS_FROM=name` writes them from another finished variant |
 | `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
-| `make eco` | the repair after routing, in the variant `FLOW_VARIANT`_eco: registers whose clock pin is over 60 ps at SS behind a macro take a leaf on their own side, and the changed nets are routed again (`flow/eco_clock_pins.tcl`, about an hour of detailed route, redone only when its inputs' content changes); then threshold voltage only (`flow/eco.tcl`), which moves no cell and changes no wire. Sign-off and the own checks read this variant |
+| `make eco` | the repair after routing, in the variant `FLOW_VARIANT`_eco: registers whose clock pin is over 60 ps at SS behind a macro take a leaf on their own side, and the changed nets are routed again (`flow/eco_clock_pins.tcl`, about an hour of detailed route, redone only when its inputs' content changes); then threshold voltage only (`flow/eco.tcl`): a port register more than 44 ps from the mean clock arrival steps its leaf buffer, then setup and hold; this moves no cell and changes no wire. Sign-off and the own checks read this variant |
 | `make clock-arrivals` | earliest, mean and latest clock arrival of each clock at SS and FF on the recovered database, for the integration notes (`scripts/clock_arrivals.tcl`) |
 | `make parasitic-gap` | setup slack at global route against the extracted slack on the worst endpoints of the routed database, and the worst path's cell and wire delay (`scripts/parasitic_gap.tcl`) |
 | `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
