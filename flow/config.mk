@@ -166,10 +166,24 @@ export MRE_REFERENCE_TOLERANCE = clk 1 cfg_clk 5
 # wires, so every register over the limit at TT is taken.
 export MRE_ECO_PIN_SLEW = 60
 export MRE_ECO_PIN_DISTANCE = 30
+# A leaf of the gate copies' tree whose registers come more than this many ps after the mean of all
+# clock sinks at SS is fed from an earlier net of the tree within the reach (eco_clock_pins.tcl).
+# In run final9 the tree stage left the scaler's western gate copies 43 to 49 ps after the mean on
+# two such leaves, and no other gate leaf over 32 ps after it (runs/final9.rst); their nearest
+# earlier nets lie 100 to 160 um away.
+export MRE_ECO_PIN_LATE = 40
+export MRE_ECO_PIN_LATE_REACH = 160
+# The move aims the leaf's latest register this many ps before the latest sink outside the late
+# leaves, which leaves room for the estimate's error.
+export MRE_ECO_PIN_LATE_AIM = 10
 # A port register more than this many ps from the mean clock arrival at SS or FF moves its leaf
 # buffer one Vt step at a time (eco.tcl). The specification allows 5% of the period (44.45 ps) at
 # every corner, and the flow does not time the typical one.
 export MRE_ECO_PORT_SKEW = 44
+# Early clock sinks' leaf buffers step to a slower Vt while the sinks at SS spread over this many ps
+# (eco.tcl). The specification allows 80 ps over every sink, which make clock_tree judges on the
+# same extraction.
+export MRE_ECO_CLOCK_SKEW = 76
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MRE_FLOW)/final_layers.tcl

@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
 # the hold repair below leaves it alone. In run final4 a BUFx10 with 64 loads (net19784) was 1.5 ps
 # over 320 ps at FF after routing.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set db [ord::get_db]
 proc mre_slew_violators {} {
   with_output_to_variable report { report_check_types -max_slew -violators }
@@ -195,6 +196,83 @@ dict for {name entry} $port_registers {
 }
 puts "eco: [dict size $port_registers] port registers, $port_moves leaf buffer steps"
 
+# CLOCK SKEW
+# While the clock sinks of clk (registers and SRAMs) spread over more than MRE_ECO_CLOCK_SKEW ps at
+# SS, the leaf buffer of the earliest sink moves one Vt step slower, or, where it has no slower
+# step, the buffer that drives it. A step is kept where it narrows the spread by 0.5 ps or more and
+# leaves every port register within MRE_ECO_PORT_SKEW ps of the mean at both corners; otherwise it
+# is undone and the section ends. In run final9 the earliest sinks sat on two register leaves 10
+# to 15 ps before the next, and four such steps on a copy of its database took them 10 ps later
+# (runs/final9.rst).
+proc mre_sink_spread {sinks} {
+  sta::find_timing 1
+  set earliest ""
+  set latest -Inf
+  foreach pin $sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $pin]
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list [expr {$latest - [lindex $earliest 0]}] [lindex $earliest 1] [lindex $earliest 0] $latest]
+}
+proc mre_port_worst {port_registers} {
+  set means [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set pins {}
+  dict for {name entry} $port_registers {
+    lappend pins [lindex $entry 0]
+  }
+  return [mre_worst_offset $pins $means]
+}
+set sinks [all_registers -clock [get_clocks clk] -clock_pins]
+lassign [mre_sink_spread $sinks] spread early_pin earliest latest
+puts [format "eco: clock sinks %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest $spread]
+set skew_steps 0
+while {$spread > $::env(MRE_ECO_CLOCK_SKEW) && $skew_steps < 20} {
+  set leaf [[[sta::sta_to_db_pin $early_pin] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    puts "eco: earliest sink [get_full_name $early_pin] has no driver"
+    break
+  }
+  set cell [$leaf getInst]
+  set master [[$cell getMaster] getName]
+  set next [string map $slower $master]
+  if {$next eq $master && [string match BUF* $master]} {
+    # The leaf has no slower step: its driver takes one.
+    set input [$cell findITerm A]
+    set cell [[[$input getNet] getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    set next [string map $slower $master]
+  }
+  if {$next eq $master || ![string match BUF* $master]} {
+    puts "eco: earliest sink [get_full_name $early_pin], [$cell getName] ($master) has no slower step"
+    break
+  }
+  $cell swapMaster [$db findMaster $next]
+  lassign [mre_sink_spread $sinks] new_spread new_pin new_earliest new_latest
+  set port_worst [mre_port_worst $port_registers]
+  if {$new_spread > $spread - 0.5 || abs($port_worst) > $port_limit} {
+    puts [format "eco: %s to %s gives a spread of %.1f ps, port registers %+.1f ps, undone" \
+      [$cell getName] $next $new_spread $port_worst]
+    $cell swapMaster [$db findMaster $master]
+    break
+  }
+  puts [format "eco: earliest sink %s at %.1f ps, %s from %s to %s, spread %.1f to %.1f ps" \
+    [get_full_name $early_pin] $earliest [$cell getName] $master $next $spread $new_spread]
+  lassign [list $new_spread $new_pin $new_earliest $new_latest] spread early_pin earliest latest
+  incr skew_steps
+}
+puts [format "eco: %d clock buffer steps, clock sinks %.1f to %.1f ps at SS, spread %.1f ps" \
+  $skew_steps $earliest $latest $spread]
+
 # SETUP
 # Cells on failing paths move to a faster Vt. The Vt move can also take another size (NAND2x1 to
 # NAND2x2 in run final5), so a resized cell takes the SLVT flavour of its own size, is held, and the
@@ -229,7 +307,6 @@ foreach name $held {
 # register counts among the cells: on a path of a register and one RVT inverter its clock-to-output
 # is the only delay left to lengthen (run final4, -1.34 ps at FF), and its clock pin's load differs
 # by 0.015 fF between flavours.
-set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 proc mre_worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }

@@ -9,6 +9,9 @@
 # crosses the macro on M5 to M7 (25 to 27 ps at TT in final7), since a move would only change their
 # latency and hold. Detailed route sweeps the whole block, but keeps the routed nets for its first
 # iterations.
+#
+# A leaf of the gate copies' tree whose registers come late is fed from an earlier net of the tree
+# in the same step (LATE GATE LEAVES below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -155,10 +158,202 @@ if {[llength $stranded] > 0} {
   error "eco_clock_pins: [llength $stranded] registers over the slew have no leaf on their side within $::env(MRE_ECO_PIN_DISTANCE) um"
 }
 
+
+# LATE GATE LEAVES
+# A leaf buffer of the gate copies' tree ("gate leaf", one that drives clock-gate copies and no
+# register) whose registers, behind its gates and their leaf buffers, come more than
+# MRE_ECO_PIN_LATE ps after the mean of all clock sinks at SS is fed from an earlier net of the
+# tree. In run final9 the scaler's gate copies at the die's west edge hung on two such leaves over a
+# long branch of the register tree, and their registers came 49 ps after the mean and 91 ps after
+# the earliest sink, against the specification's 80 ps of skew (runs/final9.rst).
+# Candidate feeds are the buffer-driven nets of the tree above the leaves (not behind a gate), within
+# MRE_ECO_PIN_LATE_REACH um of the leaf, whose driver's output comes at least 10 ps before the
+# leaf's input. Each is tried on its own: the leaf's input is moved, the wires of the whole block
+# are estimated from placement, with the tree above the leaves on M6 as the tree stage estimates it,
+# and the shift of the leaf's latest register against the same estimate without the move is added
+# to its extracted arrival. The move taken brings that prediction nearest to MRE_ECO_PIN_LATE_AIM ps
+# before the latest sink outside the late leaves, if it gains 2 ps or more. Its wires are routed
+# below with the register moves.
+proc mre_is_gate_cell {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+proc mre_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc mre_clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# Register clock pins below a net, through buffers and gates.
+proc mre_registers_below {net} {
+  set pins {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[mre_repeater $inst] || [mre_is_gate_cell $inst]} {
+        set output [mre_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend todo $output
+        }
+      } elseif {[mre_register_clock $iterm] || [[$inst getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+proc mre_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc mre_late_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[mre_sta_pin $iterm] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "eco_clock_pins: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return [expr {[sta::time_sta_ui [$path arrival]]}]
+}
+proc mre_latest {iterms} {
+  set latest -Inf
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [mre_late_arrival $iterm])}]
+  }
+  return $latest
+}
+proc mre_estimate {} {
+  estimate_parasitics -placement
+  sta::find_timing 1
+}
+
+# The tree's nets above the gates, the gate leaves among their loads.
+set tree_nets {}
+set gate_leaves {}
+set todo [list $root]
+while {[llength $todo] > 0} {
+  set todo [lassign $todo net]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![mre_repeater $inst]} continue
+    set output [mre_output_net $inst]
+    if {$output eq "NULL"} continue
+    set drives_gate 0
+    set drives_register 0
+    foreach load [$output getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      incr drives_gate [mre_is_gate_cell [$load getInst]]
+      incr drives_register [expr {[mre_register_clock $load] || [[[$load getInst] getMaster] isBlock]}]
+    }
+    if {$drives_gate > 0 && $drives_register == 0} {
+      lappend gate_leaves $inst
+    } else {
+      lappend todo $output
+    }
+  }
+}
+set all_sinks [mre_registers_below $root]
+sta::find_timing 1
+set sum 0.0
+foreach iterm $all_sinks {
+  set sum [expr {$sum + [mre_late_arrival $iterm]}]
+}
+set sink_mean [expr {$sum / [llength $all_sinks]}]
+set late_leaves {}
+set late_pins [dict create]
+foreach leaf $gate_leaves {
+  set pins [mre_registers_below [mre_output_net $leaf]]
+  if {[llength $pins] == 0} continue
+  set latest [mre_latest $pins]
+  if {$latest > $sink_mean + $::env(MRE_ECO_PIN_LATE)} {
+    lappend late_leaves [list $leaf $pins $latest]
+    foreach pin $pins {
+      dict set late_pins $pin 1
+    }
+  }
+}
+set others_latest -Inf
+foreach iterm $all_sinks {
+  if {![dict exists $late_pins $iterm]} {
+    set others_latest [expr {max($others_latest, [mre_late_arrival $iterm])}]
+  }
+}
+puts [format "eco_clock_pins: %d sinks, mean %.1f ps at SS, %d gate leaves, %d later than %.1f ps, latest other sink %.1f ps" \
+  [llength $all_sinks] $sink_mean [llength $gate_leaves] [llength $late_leaves] \
+  [expr {$sink_mean + $::env(MRE_ECO_PIN_LATE)}] $others_latest]
+
+set feed_moves {}
+if {[llength $late_leaves] > 0} {
+  set reach [expr {$::env(MRE_ECO_PIN_LATE_REACH) * $dbu}]
+  set extracted [dict create]
+  foreach entry $late_leaves {
+    lassign $entry leaf pins latest
+    set input [mre_clock_input $leaf]
+    lassign [mre_center $input] x y
+    set candidates {}
+    foreach net $tree_nets {
+      if {$net eq [$input getNet] || $net eq $root} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [mre_center $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance > $reach} continue
+      if {[mre_late_arrival $driver] > [mre_late_arrival $input] - 10} continue
+      lappend candidates [list $distance $net]
+    }
+    dict set extracted [$leaf getName] [list $latest [lsort -integer -index 0 $candidates]]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M6
+  mre_estimate
+  foreach entry $late_leaves {
+    lassign $entry leaf pins latest
+    set input [mre_clock_input $leaf]
+    set old_net [$input getNet]
+    set base [mre_latest $pins]
+    lassign [dict get $extracted [$leaf getName]] latest candidates
+    set aim [expr {$others_latest - $::env(MRE_ECO_PIN_LATE_AIM)}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate distance net
+      $input disconnect
+      $input connect $net
+      mre_estimate
+      set shift [expr {[mre_latest $pins] - $base}]
+      $input disconnect
+      $input connect $old_net
+      set predicted [expr {$latest + $shift}]
+      puts [format "eco_clock_pins: %s from %s (%.1f um) would move its registers %+.1f ps, to %.1f ps" \
+        [$leaf getName] [$net getName] [expr {$distance / double($dbu)}] $shift $predicted]
+      if {$best eq "" || abs($predicted - $aim) < abs([lindex $best 0] - $aim)} {
+        set best [list $predicted $shift $net]
+      }
+    }
+    mre_estimate
+    if {$best eq "" || [lindex $best 1] > -2} {
+      puts [format "eco_clock_pins: %s keeps its feed, registers at %.1f ps" [$leaf getName] $latest]
+      continue
+    }
+    lassign $best predicted shift net
+    lappend feed_moves [list $input $old_net $net $latest $predicted]
+  }
+}
+
 set table [open $::env(RESULTS_DIR)/6_0_pins.tsv w]
-if {[llength $moves] == 0} {
+if {[llength $moves] == 0 && [llength $feed_moves] == 0} {
   close $table
-  puts "eco_clock_pins: no register needs another leaf"
+  puts "eco_clock_pins: no register needs another leaf and no gate leaf another feed"
   file copy -force $::env(RESULTS_DIR)/6_0_start.spef $::env(RESULTS_DIR)/6_0_pins.spef
   write_db $::env(RESULTS_DIR)/6_0_pins.odb
   exit
@@ -181,6 +376,17 @@ foreach move $moves {
   puts [format "eco_clock_pins: %s from %s, %.1f um, was %.1f um across a macro on %s with %.1f ps at SS" \
     $name [$to getName] $distance $was [$from getName] $slew]
 }
+foreach move $feed_moves {
+  lassign $move iterm from to latest predicted
+  $iterm disconnect
+  $iterm connect $to
+  dict set touched [$from getName] $from
+  dict set touched [$to getName] $to
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  puts $table [format "%s\t%s\t%s\tlate\t%.1f\t%.1f" $name [$from getName] [$to getName] $latest $predicted]
+  puts [format "eco_clock_pins: %s from %s, was on %s, registers from %.1f ps to about %.1f ps at SS" \
+    $name [$to getName] [$from getName] $latest $predicted]
+}
 close $table
 global_route -end_incremental
 dict for {name net} $touched {
@@ -189,7 +395,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco_clock_pins: [llength $moves] pins moved, [dict size $touched] nets routed again"
+puts "eco_clock_pins: [llength $moves] register pins and [llength $feed_moves] gate leaves moved, [dict size $touched] nets routed again"
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_pins_drc.rpt -verbose 1]
 foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
