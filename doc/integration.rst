@@ -6,9 +6,9 @@ register map are in the interface notes, and the rules behind every result in th
 specification. These notes give what the encoder core needs around the block: pins and budgets,
 clocks and resets, power, and the views that are handed over.
 
-The figures here are from run ``final9`` (main's RTL, commit 514f737, ``runs/final9.rst``) unless a
-figure names another run. Both its levels end SIGNOFF PASS, and the project's own checks pass on
-its databases except the clock tree's skew, 90.8 ps against the specification's 80 ps. Release
+The figures here are from run ``final10`` (main's RTL, commit 586e668, ``runs/final10.rst``, on
+the synthesis, placement and route of run ``final9``) unless a figure names another run. Both its
+levels end SIGNOFF PASS, and the project's own checks pass on its databases. Release
 1.2 (run ``final8``, commit 9e1fba2) and release 1.1 (run ``final3``, commit 0a9bac9) are signed
 off on both levels.
 
@@ -74,20 +74,20 @@ register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 ====================================== ======================== ========================
 figure                                 SS                       FF
 ====================================== ======================== ========================
-``clk`` mean register arrival          285.1 ps                 193.6 ps
-``clk`` earliest and latest sink       241.5 ps, 332.3 ps       158.0 ps, 241.6 ps
+``clk`` mean register arrival          285.5 ps                 194.1 ps
+``clk`` earliest and latest sink       251.4 ps, 326.3 ps       161.4 ps, 241.9 ps
 ``cfg_clk`` mean register arrival      119.7 ps                 71.2 ps
 ====================================== ======================== ========================
 
 The table is ``make clock-arrivals`` (``scripts/clock_arrivals.tcl``) on the recovered database
 with its SPEF, over every register clock pin of each clock, the SRAMs' included (18,182 for
-``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 332.3 ps meets the specification's
-350 ps, and the spread of 90.8 ps misses its 80 ps (run ``final8``: 323.0 ps and 66.6 ps). Sign-off's own
-figures for the clock's mean arrival, against which the budgets count, are 264.7 ps at SS and
-180.5 ps at FF, with every port register within 43.8 ps of it; the flow's ECO counts its port
+``clk``, 234 for ``cfg_clk``). The latest ``clk`` sink at 326.3 ps meets the specification's
+350 ps, and the spread of 75.0 ps its 80 ps (run ``final8``: 323.0 ps and 66.6 ps). Sign-off's own
+figures for the clock's mean arrival, against which the budgets count, are 265.1 ps at SS and
+181.0 ps at FF, with every port register within 43.6 ps of it; the flow's ECO counts its port
 budgets from the same means. They lie 20.4 ps and 13.1 ps below the table's means, which were
 not reconciled with them. The timing models give ``clk``
-211.7 ps to 306.8 ps at SS and 141.3 ps to 225.7 ps at FF (the test load below), as
+220.6 ps to 301.1 ps at SS and 144.4 ps to 226.0 ps at FF (the test load below), as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. They lie inside the range
 of the table above, which
 counts every sink; which sinks the model's figures span was not examined.
@@ -144,20 +144,20 @@ Power
 -----
 
 ================================================ ========================== ==========================
-figure                                           run ``final9``             run ``final8``
+figure                                           run ``final10``            run ``final8``
 ================================================ ========================== ==========================
 power on the sustained workload, TT              69.6 mW closed (macros     69.3 mW closed (macros
                                                  35.1 mW, clock 10.9 mW);   35.1 mW, clock 10.8 mW);
                                                  69.2 mW recovered          69.0 mW recovered
 static IR drop, VDD and VSS                      1.35%, 1.34% (9.4 mV)      1.39%, 1.19% (9.7 mV)
-standard-cell leakage at TT before recovery      301.5 uW                   287.8 uW
+standard-cell leakage at TT before recovery      301.4 uW                   287.8 uW
 standard-cell leakage at TT after recovery       275.0 uW (-8.8%)           261.9 uW (-9.0%)
 SRAM macros' leakage at TT                       902.3 uW                   902.3 uW
 ================================================ ========================== ==========================
 
 * Power is taken from the bench's sustained workload, with its activity, at TT.
 * The drop is the block's own, fed at its M9 pins, against the specification's 2% per rail. In
-  runs ``final8`` and ``final9`` the worst point of both rails lies at the clock buffer of the SRAM in
+  runs ``final8`` to ``final10`` the worst point of both rails lies at the clock buffer of the SRAM in
   ``u_ref.u_buf`` (201.3, 166.1 um), by the north edge.
   The encoder core's grid adds its own drop to it, so the block's figure is its share of the
   budget and the rest is left to the levels above.
@@ -229,8 +229,8 @@ Test load of the views
 ----------------------
 
 ``make integration-load`` reads the views once, as the encoder core would. This record is of the
-load of the views written by ``make views-write`` from the recovered database of run ``final9``
-(variant ``base_leakage``, commit 514f737). Every mode's SDC read back clean in a fresh
+load of the views written by ``make views-write`` from the recovered database of run ``final10``
+(variant ``base_leakage``, commit 586e668). Every mode's SDC read back clean in a fresh
 ``sta`` session first (``make views-sdc-check``).
 
 Each corner is a session of its own (``scripts/integration_load.tcl``). It reads the ASAP7
@@ -246,8 +246,8 @@ are set against them. There are no top wires, so every port is timed at the bloc
 ================ ======================== ========================
 clock pin        SS (earliest, latest)    FF (earliest, latest)
 ================ ======================== ========================
-``clk``          211.7 ps, 306.8 ps       141.3 ps, 225.7 ps
-``cfg_clk``      71.6 ps, 90.1 ps         49.6 ps, 58.9 ps
+``clk``          220.6 ps, 301.1 ps       144.4 ps, 226.0 ps
+``cfg_clk``      71.7 ps, 90.1 ps         49.7 ps, 58.9 ps
 ================ ======================== ========================
 
 Worst slack by port group (ps):
@@ -256,25 +256,25 @@ Worst slack by port group (ps):
 group            setup   hold    setup   hold    worst hold at
                  SS      SS      FF      FF
 ================ ======= ======= ======= ======= ================================
-west in          71.3    120.2   195.0   45.3    ``luma_data[6]``
-west out         125.7   265.4   257.0   158.3   ``vec_ready``
-north in         204.3   106.1   353.6   49.7    ``ref_rsp_data[53]``
-north out        162.2   104.0   300.6   37.7    ``ref_req_data[51]``
-decision in      124.1   81.2    283.9   44.8    ``dec_ready``
-decision out     182.8   108.4   315.4   44.5    ``dec_data[59]``
-field in         59.0    92.9    210.3   50.2    ``fld_ready``
-field out        149.0   102.8   255.1   38.6    ``fld_data[57]``
-register in      1838.8  56.9    1910.2  19.5    ``cfg_wdata[4]``
-register out     1727.5  115.5   1852.0  54.5    ``cfg_rdata[12]``
-scan in, clk     288.6   56.3    354.2   33.3    ``scan_in[3]``
-scan out, clk    138.3   188.4   272.5   112.1   ``scan_out[1]``
-scan, cfg_clk    2117.1  134.8   2215.7  71.5    ``scan_in[15]``
-resets           791.2           824.1
+west in          65.9    121.8   189.9   46.8    ``luma_data[6]``
+west out         127.2   263.8   258.6   156.7   ``vec_ready``
+north in         202.7   107.6   351.9   51.4    ``ref_rsp_data[53]``
+north out        163.8   102.4   302.3   36.1    ``ref_req_data[51]``
+decision in      122.3   82.9    282.1   46.5    ``dec_ready``
+decision out     184.4   106.8   317.1   42.8    ``dec_data[59]``
+field in         57.3    94.5    208.7   51.8    ``fld_ready``
+field out        150.6   101.2   256.8   36.9    ``fld_data[57]``
+register in      1838.8  56.8    1910.2  19.4    ``cfg_wdata[4]``
+register out     1727.4  115.5   1851.9  54.5    ``cfg_rdata[12]``
+scan in, clk     287.7   57.1    352.6   35.0    ``scan_in[3]``
+scan out, clk    139.9   187.7   274.2   111.4   ``scan_out[1]``
+scan, cfg_clk    2117.2  134.8   2215.8  71.5    ``scan_in[15]``
+resets           789.6           822.4
 ================ ======= ======= ======= ======= ================================
 
 Every group meets setup and hold at both corners. The tightest setup is ``fld_ready`` at SS
-(59.0 ps; 73.1 ps in run ``final8``), the tightest hold ``cfg_wdata[4]`` at FF (19.5 ps; 6.2 ps in
-run ``final8``). The scan inputs, which missed hold in run ``base``'s views, keep 33.3 ps now
+(57.3 ps; 73.1 ps in run ``final8``), the tightest hold ``cfg_wdata[4]`` at FF (19.4 ps; 6.2 ps in
+run ``final8``). The scan inputs, which missed hold in run ``base``'s views, keep 35.0 ps now
 that each has its own port buffer through the chain reorder.
 The ``scan, cfg_clk`` row is the worse of that clock's input and output groups. The example path
 below is from run ``final2``'s load and was not taken again.

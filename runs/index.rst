@@ -299,6 +299,29 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final10`` (``base_eco``)
+     - 586e668 (flow stages from ``final9``)
+     - ECO pin step with the late gate leaves (detailed route again), Vt ECO with the clock-skew
+       step, whole sign-off run: SIGNOFF PASS; own ``clock_tree`` 326.3 ps, skew 75.0 ps
+     - +4.15 (extracted, after the ECO)
+     - 0
+     - +3.19
+     - 0
+     - 0
+     - 127,674 placed
+     - unchanged
+
+   * - ``final10`` (``base_leakage``)
+     - 586e668
+     - RVT swap, GDS, whole sign-off run: SIGNOFF PASS; own checks pass
+     - +4.15 (extracted)
+     - 0
+     - +3.78
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design
@@ -335,3 +358,6 @@ Records:
   stage, the wire encoding that broke the first sign-off's GDS, and both sign-off levels
 * ``final9.rst``: the changed RTL of ``rtlfix2.rst`` from synthesis, its tree's late group at the
   west edge, and the ECO's port-register step
+* ``final10.rst``: the scaler's western gate leaves fed from earlier branch nets and the earliest
+  leaves stepped to a slower Vt in the ECO stage, which brings the clock sinks' spread within the
+  specification, both sign-off levels and the own checks
