@@ -151,3 +151,22 @@ session, and every port group meets setup and hold at both corners. The tightest
     clock_arrivals: FF clk, 18182 sinks, earliest 161.4 ps, mean 194.1 ps, latest 241.9 ps
 
 The figures are in ``doc/integration.rst``.
+
+Release run
+-----------
+
+The record of both levels was committed (41c56be), and ``make signoff-release SIGNOFF_JOBS=8`` ran
+in the same checkout at that commit::
+
+    SIGNOFF PASS mre-leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared the figures with ``runs/signoff.csv`` (19 items passed). Release 1.3 is
+tag ``v1.3`` at commit 41c56be.
+
+Not done
+--------
+
+* The cause of the ECO session's -2166.38 ps setup reading.
+* The tree stage itself still leaves the western gate leaves late on this placement; the ECO step
+  mends it after routing, at the cost of one more detailed route of the block (27 minutes here).
+* The estimate that the pin step's trials use overstated both moves' gain (by 3.5 and 7.7 ps).

@@ -322,6 +322,17 @@ extracted figures are recorded separately once a routed database exists.
      - 36.0% RVT
      - unchanged
 
+   * - ``final10`` (``base_leakage``, release)
+     - 41c56be (tag ``v1.3``)
+     - ``signoff run --release`` on the recorded run: SIGNOFF PASS, 30 checks
+     - +4.15 (extracted)
+     - 0
+     - +3.78
+     - 0
+     - 0
+     - 36.0% RVT
+     - unchanged
+
 Records:
 
 * ``run1.rst``: first synthesis and placement of the full design

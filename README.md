@@ -21,34 +21,38 @@ Clock tree buffers are black dots, and the clock trunk from the `clk` port to `c
 black line with its repeaters as squares. Fill, decap and tap cells are not drawn. The routed
 picture from the GDS is in the run record `runs/final4.rst`.
 
-**Status of main: the changed RTL passes sign-off on both levels, and one own check fails.**
+**Release 1.3 (tag `v1.3`, commit 41c56be): the changed RTL, signed off on both levels, with
+every own check passing.**
 Four faults found at the ports are mended in the RTL, the model, the specification and the bench
 (`runs/rtlfix2.rst`): a hang before position 63 when the request stream pauses in position 62,
 beats buffered and a decision latency of up to 24 cycles with slow luma and a fast cache, and
 the temporal candidate's list in P pictures and its 16-bit vector. Run `final9`
-(`runs/final9.rst`) took the changed RTL through the whole flow from synthesis, and one
-`make signoff` in a clean checkout of commit 514f737, whose flow stages were up to date, gave:
+(`runs/final9.rst`) took the changed RTL through the whole flow from synthesis; its tree left the
+clock sinks spread over 90.8 ps. Run `final10` (`runs/final10.rst`) mended the spread in the ECO
+stage on the same routed database: the two leaf buffers that clock the scaler's western gate
+copies take an earlier branch net of the tree, and the earliest leaves step to a slower Vt. One
+`make signoff` in a clean checkout of commit 586e668, whose flow stages were up to date, gave:
 
 * closed level (`signoff run signoff/mre.toml` on `base_eco`): **SIGNOFF PASS**, 28 checks
-  passed, with setup +4.07 ps at SS, hold +3.01 ps at FF, the port registers within 43.8 ps of
-  the mean (FF), the clock-pin slew at TT 37.9 ps, 69.55 mW with 10.89 mW in the clock network,
+  passed, with setup +4.15 ps at SS, hold +3.19 ps at FF, the port registers within 43.6 ps of
+  the mean (FF), the clock-pin slew at TT 37.9 ps, 69.56 mW with 10.90 mW in the clock network,
   and the static drop at 1.35%;
-* own checks on the closed database: the clock tree fails its skew, 90.8 ps against 80 ps over
-  every sink with the SRAMs (insertion 332.3 ps against 350 ps, `make clock_tree`); the reset
-  simulation, floorplan, utilization, scan shift through 16 chains and Vt mix (SLVT 9.0%) pass;
+* own checks on the closed database: all pass, the clock tree with 326.3 ps of insertion and
+  75.0 ps of skew over every sink with the SRAMs (limits 350 ps and 80 ps, `make clock_tree`),
+  the reset simulation, floorplan, utilization, scan shift through 16 chains and Vt mix
+  (SLVT 9.0%);
 * recovered level (`signoff run signoff/mre_leakage.toml` on `base_leakage`, 36.0% RVT):
-  **SIGNOFF PASS**, 29 checks passed, the frozen check among them, with setup +4.07 ps and hold
-  +4.05 ps, 69.20 mW; its Vt mix passes and its clock tree fails the same skew.
+  **SIGNOFF PASS**, 29 checks passed, the frozen check among them, with setup +4.15 ps and hold
+  +3.78 ps, 69.22 mW; its own checks pass (`make leakage-checks`).
 
-`make signoff` therefore ends with both levels marked failed by the own clock-tree check.
+`make signoff` ended with both levels passed. `signoff run signoff/mre_leakage.toml --release` on
+the recovered level, in the same checkout after the record was committed (41c56be), ended
+**SIGNOFF PASS** with 30 checks passed, its record check among them. The views were written again
+from `final10`'s recovered database and loaded as the encoder core would load them
+(`doc/integration.rst`).
 
-The tree's skew comes from the scaler's gate copies at the die's west edge, which hang on a long
-register-tree branch and come up to 50 ps after the other gates (`runs/final9.rst`). The views
-were written again from `final9`'s recovered database and loaded as the encoder core would load
-them (`doc/integration.rst`); main is not tagged as a release. Release 1.2's RTL and layout stay
-signed off and buildable from tag `v1.2`.
-
-**Release 1.2 (tag `v1.2`): signed off on both levels.** The clock network's power is down from
+**Release 1.2 (tag `v1.2`, commit 9e1fba2): signed off on both levels, the RTL before the
+change of `runs/rtlfix2.rst`.** The clock network's power is down from
 18.16 mW to 10.84 mW on the workload at TT (-40.3%, goal at most 14.5 mW), and the total from
 76.59 mW to 69.29 mW, with setup and hold margins wider than v1.1's. Run `final8`
 (`runs/final8.rst`), one `make signoff` in a clean checkout of commit 9e1fba2 whose flow stages
@@ -94,23 +98,23 @@ and outline are those of v1.1 (frozen at commit d72266c, with the later change o
 ## Targets and measured results
 
 Each figure of the v1.1 column is from run `final3` at commit 0a9bac9, each of the v1.2
-column from run `final8` at commit 9e1fba2, and each of the main column from run `final9` at
-commit 514f737 (closed level unless the row says otherwise): the whole sign-off runs (recorded in
+column from run `final8` at commit 9e1fba2, and each of the v1.3 column from run `final10` at
+commit 586e668, on the synthesis, placement and route of run `final9` (closed level unless the row says otherwise): the whole sign-off runs (recorded in
 `runs/signoff.csv`) and the own checks on the same databases.
 
-| target | specification | v1.1, `final3` | v1.2, `final8` | main, `final9` | source |
+| target | specification | v1.1, `final3` | v1.2, `final8` | v1.3 (main), `final10` | source |
 |---|---|---|---|---|---|
 | bit-exact results against the model | all runs | 16 of 16 bench items pass, on the RTL and on the synthesised and final netlists (gate-level, 24 items) | the same | the same, with the new tests | sign-off `bench`, `gatesim` |
 | cycles per CTU, sustained workload | at most 2,048 | 1,996 | 1,996 | 1,999 | bench `test=workload` |
 | decision latency | at most 12 cycles | 11 | 11 | 11 | bench, every run with `dec_ready` high |
 | cells | about 48,000 (limit 96,000 planned, 144,000 at synthesis) | 107,194 at synthesis, 2.2 times the estimate, with `SCALER_LANES` = 2; 122,735 placed after the tree and repair | 107,187 at synthesis | 108,744 at synthesis; 127,674 placed | `make synth`, sign-off `size` |
 | starting utilization, aspect | 53%, 1.6:1 | 52.6%, 1.603:1 (core 263.142 x 164.160 um); 57.4% placed | the same placement | 53.1%; 58.4% placed | `make utilization` |
-| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.1 ps at SS, hold +3.0 ps at FF; setup +4.1 ps, hold +4.0 ps after recovery | sign-off `slack`, both levels |
-| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | 332.3 ps, 90.8 ps: skew missed | `make clock_tree` |
-| port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | 43.8 ps at FF, 40.3 ps at TT, 37.4 ps at SS | sign-off `clocks` |
+| setup and hold at SS and FF, routed | met in every mode | setup +3.4 ps at SS, hold +2.3 ps at FF; the same after recovery | setup +5.5 ps at SS, hold +3.5 ps at FF; setup +5.4 ps, hold +3.5 ps after recovery | setup +4.2 ps at SS, hold +3.2 ps at FF; setup +4.1 ps, hold +3.8 ps after recovery | sign-off `slack`, both levels |
+| insertion delay, skew over every sink | 350 ps, 80 ps | 321.4 ps, 58.6 ps, extracted, SS | 323.0 ps, 66.7 ps | 326.3 ps, 75.0 ps | `make clock_tree` |
+| port registers at the mean clock arrival | within 5% of the period (44.45 ps) | 23.7 ps at SS, 20.1 ps at FF | 21.2 ps at FF, 18.8 ps at TT, 17.9 ps at SS | 43.6 ps at FF, 40.1 ps at TT, 36.9 ps at SS | sign-off `clocks` |
 | clock-pin slew at TT | at most 60 ps | 44.0 ps | 43.8 ps | 37.9 ps | sign-off `clocks` |
-| clock network power, workload at TT | at most 14.5 mW for v1.2 | 18.16 mW | 10.84 mW | 10.89 mW | sign-off `power`, `goals` |
-| power, workload at TT | 72.93 mW or less for v1.2 | 76.59 mW (macros 35.14 mW) | 69.29 mW (macros 35.14 mW) | 69.55 mW (macros 35.14 mW) | sign-off `power`, `goals` |
+| clock network power, workload at TT | at most 14.5 mW for v1.2 | 18.16 mW | 10.84 mW | 10.90 mW | sign-off `power`, `goals` |
+| power, workload at TT | 72.93 mW or less for v1.2 | 76.59 mW (macros 35.14 mW) | 69.29 mW (macros 35.14 mW) | 69.56 mW (macros 35.14 mW) | sign-off `power`, `goals` |
 | signals on M1 to M7, power on M8 and M9 | | met; 0 open nets, 0 router markers | the same | the same | sign-off `routing` |
 | static IR drop | 2% per rail | 1.32% VDD, 1.40% VSS | 1.39% VDD, 1.19% VSS, fed at the M9 pins | 1.35% VDD, 1.34% VSS | sign-off `ir`, `power` |
 | DRC, LVS | no class beyond a stock block's | met | met | met | sign-off `drc`, `lvs` |
@@ -119,19 +123,22 @@ commit 514f737 (closed level unless the row says otherwise): the whole sign-off 
 | bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 19 of 20 | the same | 100% lines and branches; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | SLVT share | at most 25% | 8.9% | 8.3% | 9.0% | `make vt_mix` |
 | RVT share after recovery | at least 35% | 36.0% | 36.0% | 36.0% | `make leakage`, `make leakage-checks` |
-| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | 301.5 uW to 275.0 uW (-8.8%) | `make leakage-report` |
+| standard-cell leakage at TT | before and after recovery | 304.1 uW to 278.6 uW (-8.4%) | 287.8 uW to 261.9 uW (-9.0%); SRAM macros 902.3 uW apart | 301.4 uW to 275.0 uW (-8.8%) | `make leakage-report` |
 
 Open, each with its reason in the run records:
 
-* Twelve BUFx12f branch buffers of the register tree drive nothing (113 uW in `final4`), and the
+* Branch buffers of the register tree drive nothing (twelve, 113 uW, in `final4`; on main 14
+  BUFx12f, two fewer since the ECO hung the scaler's western gate leaves on two of them), and the
   row-end step leaves the bottom and top rows alone (`doc/design_review.rst`, CR8 to CR12).
 * The flow times `scan_en` free and sign-off each mode with it held, so the flow's hold at a scan
   input reads up to 0.7 ps worse than sign-off's; setup is equal (`runs/final4.rst`).
 * Two surviving mutants within the goals, which the bench does not catch, and on main a third in
   the temporal vector's lower clip value, which no port can show (`doc/verification.rst`).
-* On main (`final9`): the clock tree's skew over every sink is 90.8 ps against the
-  specification's 80 ps on both levels, and the port registers stand within 0.6 ps of their
-  limit at FF (`runs/final9.rst`).
+* On v1.3 (`final10`): the port registers stand within 0.9 ps of their limit at FF, and the
+  clock sinks' spread of 75.0 ps leaves 5 ps to the specification's 80. The ECO session's last
+  worst-setup reading in that run was -2166.38 ps, while the final report and sign-off read
+  +4.15 ps; its cause was not found, and the hold steps guard setup with that session's readings
+  (`runs/final10.rst`).
 
 ## Layout of the repository
 
@@ -168,7 +175,7 @@ library only; the layout picture needs KLayout's Python module, found through `P
 | `make final-checks` | the own checks on the final database: four-state reset simulation, floorplan and scan targets, utilization, scan shift through every chain, Vt mix, clock insertion delay and skew |
 | `make views` | hand-off views in `build/views/` from the recovered database: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, functional mode, no port drivers), netlist, SPEF, and each mode's SDC written out resolved and read back in a fresh `sta` session (`doc/integration.rst`); `make views-write VIEWS_FROM=name` writes them from another finished variant |
 | `make integration-load` | loads the views once as the encoder core would, the abstract as a placed macro in a generated top and each Liberty view in its own session, and reports the ports' worst setup and hold against their budgets |
-| `make eco` | the repair after routing, in the variant `FLOW_VARIANT`_eco: registers whose clock pin is over 60 ps at SS behind a macro take a leaf on their own side, and the changed nets are routed again (`flow/eco_clock_pins.tcl`, about an hour of detailed route, redone only when its inputs' content changes); then threshold voltage only (`flow/eco.tcl`): a port register more than 44 ps from the mean clock arrival steps its leaf buffer, then setup and hold; this moves no cell and changes no wire. Sign-off and the own checks read this variant |
+| `make eco` | the repair after routing, in the variant `FLOW_VARIANT`_eco: registers whose clock pin is over 60 ps at SS behind a macro take a leaf on their own side, and the changed nets are routed again (`flow/eco_clock_pins.tcl`, about an hour of detailed route, redone only when its inputs' content changes); a leaf buffer of the gate copies' tree whose registers come more than 40 ps after the mean clock arrival at SS takes an earlier net of the tree as its feed, chosen by trial on estimated wires, in the same step; then threshold voltage only (`flow/eco.tcl`): a port register more than 44 ps from the mean clock arrival steps its leaf buffer, the earliest clock sinks' leaf buffers step slower while the sinks spread over 76 ps at SS, then setup and hold; this moves no cell and changes no wire. Sign-off and the own checks read this variant |
 | `make clock-arrivals` | earliest, mean and latest clock arrival of each clock at SS and FF on the recovered database, for the integration notes (`scripts/clock_arrivals.tcl`) |
 | `make parasitic-gap` | setup slack at global route against the extracted slack on the worst endpoints of the routed database, and the worst path's cell and wire delay (`scripts/parasitic_gap.tcl`) |
 | `make leakage` | the RVT swap by slack on a copy of the closed database, in the variant `FLOW_VARIANT`_leakage (`eco/leakage.tcl`), with its final report, GDS and leakage at TT before and after; `make leakage-checks` and `make signoff-leakage-run` judge it |
